@@ -1,0 +1,677 @@
+==================================
+CUTWORK-IECC design specification
+==================================
+
+CUTWORK-IECC is the inline-ECC read sequencer of one DDR4-3200 channel. It sits between the channel's front end and
+its scheduler and data path, and the SoC has four copies of it, one per channel. The channel has no ECC devices of
+its own. Instead, a reserved ninth of the DRAM holds one SEC-DED check byte for every 64-bit data word, so one
+64-byte check line covers 512 bytes of data.
+
+For each read, the block finds the check word of the block being read, either in its check-line cache or by reading
+the check line from DRAM ahead of the data. Every returning data beat is forwarded to the front end before it is
+decoded. When the decoder then finds a correctable error, the beat is recalled and sent again corrected. A beat with
+an uncorrectable error is marked poisoned. For each write, the block encodes the check bytes and sends a data write
+and a masked check write. Reads and writes each move one 256-bit beat per cycle at 900 MHz, which is 28.8 GB/s
+against the channel's 25.6 GB/s.
+
+The block is built in ASAP7 and closes timing at the slow corner (SS, 0.63 V, 100 C). The check-line cache is a
+hardened partition on its own supply, VDD_SW, which the board switches off in products that run without inline ECC
+and in deep sleep. Everything else runs on VDD.
+
+This document describes how the block is built. What you see at its ports and registers, with every number that
+verification needs, is in the interface specification. Integration notes for the chip team are in a document of
+their own.
+
+.. list-table:: Levels, clocks and modes
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Item
+     - Name
+     - Notes
+   * - Top level
+     - ``iecc``
+     - supplies VDD and VSS, with VDD_SW straps over the partition
+   * - Hardened partition
+     - ``check_cache``
+     - supplies VDD_SW and VSS only
+   * - Core clock
+     - ``clk``
+     - input port, 1.111 ns
+   * - AXI4-Lite clock
+     - ``axi_clk``
+     - generated inside ``iecc`` from ``clk``, divided by 2
+   * - Scan clock
+     - ``scan_clk``
+     - input port, 10.0 ns, asynchronous to both
+   * - Modes at ``iecc``
+     - ``func_on``, ``func_off``, ``scan_shift``
+     - ``func_off`` has VDD_SW off and every clamp active
+   * - Modes at ``check_cache``
+     - ``func_on``, ``scan_shift``
+     - the partition is not timed while it is off
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 12 40 12
+
+   * - Unit
+     - Module
+     - Level
+     - Contents
+     - Cells (estimate)
+   * - Request mapper
+     - ``request_mapper``
+     - iecc
+     - request and write-data inputs, check-line address and lane, check-region refusal, hazard lookup
+     - 1,000
+   * - Check-first sequencer
+     - ``check_sequencer``
+     - iecc
+     - pending table, 64-entry slot table, 8 write entries, miss merging, line pins, arbiters for ``sch_rd`` and
+       ``sch_wr``, the check-word register of the return path
+     - 15,000
+   * - Check-line cache
+     - ``check_cache``
+     - check_cache
+     - tag macro, eight data banks, valid and LRU flops, lookup pipeline, fill unit, bank write queue, return-path
+       word select
+     - 4,000
+   * - Codec
+     - ``ecc_codec``
+     - iecc
+     - four ``secded_decoder`` and four ``secded_encoder`` instances on each 256-bit beat
+     - 4,000
+   * - Reorder buffer
+     - ``reorder_buffer``
+     - iecc
+     - four two-port macros, per-ID order, bypass, response and status stages, recall window and histories
+     - 7,000
+   * - Registers
+     - ``csr_axil``
+     - iecc
+     - AXI4-Lite slave, enables, check base, error counters, last error
+     - 1,500
+   * - Power control
+     - ``power_control``
+     - iecc
+     - VDD_SW sequencer, clamp enable, partition reset
+     - 300
+   * - Wrappers
+     - ``clamp``, ``clock_gate``, ``clock_mux``, ``synchronizer``, ``clock_divider``, ``sram_*``
+     - both
+     - kit cells and macros
+     -
+
+The cell counts are synthesis estimates and are replaced by the figures of the first synthesis. The sequencer
+figure is for 32 pending entries (see `Sizing`_).
+
+Read path
+=========
+
+A request is accepted only when a read slot, a pending entry and a write entry are free, whichever kind it is, so
+that ``fe_req_ready`` does not depend on the request. With ECC enabled, the mapper computes a read's check-line
+address and lane and starts a tag lookup with the set (``addr[15:9]``) and the tag (``addr[39:16]``). The lookup reads
+the tag macro in its first cycle, compares both ways in the second and presents hit and way in the third. The valid
+and LRU bits of all 128 sets are 384 flops in the partition, so a lookup never writes the macro. A read hit updates
+LRU, and a write hit does not.
+
+On a hit, the slot records way, set and lane, the line is pinned, and the data read goes to ``sch_rd``. On a miss, the
+read's pending entry either merges with the active leader of its check line or becomes a leader and sends a check
+read. A check read carries tag bit 6 set and the leader's index in bits 5 to 0, and a data read carries its slot.
+
+When the check line returns, every entry waiting on that leader captures its 64-bit word from the beat that carries
+its lane. Each entry keeps its word until its data has been decoded, so a miss never depends on the cache. The
+entries then send their data reads. The line is also handed to the partition as a fill when the cache is usable and
+the fill is installable (see `Ordering rules`_), and the fill unit was ready at the first beat. Otherwise the fill is
+dropped.
+
+The return path takes a beat in every cycle, because ``dp_rd`` has no ready. Cycle 0 is the cycle in which a beat is
+on the ``dp_rd`` pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 40 24
+
+   * - Cycle
+     - Forward path (reorder buffer)
+     - Check path (sequencer and partition)
+     - Codec
+   * - 1
+     - input register ``rd1``, exported to the sequencer
+     - data read: slot table read by tag, bank address to the partition on a hit, pending entry selected on a miss.
+       Check read: waiting entries capture their words, and the beat goes out as a fill beat.
+     -
+   * - 2
+     - middle register ``rd2``, bypass decision, decode data register ``dec3`` loaded
+     - bank word out, word select, clamp, or the pending word half on a miss. Check register ``chk3`` (32 bits)
+       loaded with the codec side band.
+     -
+   * - 3
+     - a bypassed raw beat in the ``fe_rsp`` output register
+     -
+     - syndromes registered
+   * - 4
+     -
+     -
+     - correction and classification. ``detect`` leaves combinationally and is registered at the end of the cycle.
+   * - 5
+     - ``fe_sts`` for a beat transferred in cycle 3. Hold, if a correctable error was found. Corrected beat written to
+       the reorder macros.
+     - the hold freezes slot and pending release and allocation
+     - decode outputs valid
+
+The sequencer owns ``chk3``. The reorder buffer owns ``rd1``, ``rd2``, ``dec3`` and the output register. The codec's
+first register is the syndrome register. A side band of 9 bits travels with each beat through the codec: bypassed,
+ECC off, slot and beat.
+
+A beat takes the bypass when it is a data beat, it may be delivered in per-ID order, the output register is empty or
+transferring, no drain beat is staged or loading and no hold is active. A beat that cannot take the bypass waits in the
+reorder macros and leaves later, already corrected. The drain reads one beat at a time from the macros, and it has
+priority over the bypass. Refused beats need no macro read.
+
+Write path
+==========
+
+A write takes one of the sequencer's 8 write entries. At acceptance it records the older reads of its block that have
+not had their data read accepted (accept mask) or not been decoded yet (decode mask). With ECC enabled, it also starts
+a write lookup.
+
+The write's two beats arrive on ``fe_wd`` in request order. The encoders form the eight check bytes of the 64-byte
+block, which together are one 64-bit bank word. Once both beats are in, the write sends its data command and then its
+check command on ``sch_wr``, in request order with all other writes. The check command carries the check word and its
+lane inline, and the data path turns it into a masked write of the check line. The two data beats follow on ``dp_wd``
+after the data command has been accepted. The write response is returned once both commands have been accepted.
+
+The cache is write-through and never allocates on a write. On a write hit the new word is handed to the partition's
+bank write queue, where it overwrites the bank word. No line in VDD_SW is ever dirty, so power-down needs no flush.
+With ECC disabled, a write sends its data command alone.
+
+A write entry is freed when its commands and beats have been accepted, its word, after a hit, has been written into
+the bank or dropped, and its response has been taken. Younger reads of its block wait on the entry (rule 2).
+
+Ordering rules
+==============
+
+The scheduler completes commands to one 64-byte address in the order in which it accepted them, across ``sch_rd`` and
+``sch_wr``. The block sends commands so that this order matches the front end's order, and so that every check word
+used at decode belongs to the data that was read. The rules below include the amendments that the design review and
+the protocol models required.
+
+1. A write to block X sends its commands only after every older read of X has had its data read accepted (accept
+   mask). Its bank-word update waits further, until those reads have been decoded (decode mask).
+2. A data read of block X is sent only after every older write to X has had both commands accepted and, if that write
+   hit, its word written into the bank. Each read records the older writes to its block at acceptance (block mask).
+3. A leader's check read of line C is sent only after every older write to a block of C has had its check command
+   accepted (line mask). A read miss merges with the active leader of C only while the leader's check read has not
+   returned and no write to C has been accepted since the leader's read was accepted. Each leader keeps a
+   ``write_seen`` flag for this. A fill whose leader has ``write_seen`` set is not installed, although its words are
+   still delivered to the waiting entries.
+4. A line is pinned from the lookup of a read hit until that read has been decoded, and from the lookup of a write
+   hit until its word is in the bank write queue. The victim choice sees the sequencer's pins and the hits still in the
+   partition's lookup pipeline, and never takes a pinned way.
+5. Return-path bank reads always win. Fill lines and write-through words wait in one in-order bank write queue of 4
+   entries, whose head is written in a cycle in which none of its banks is read.
+
+A write's word is never merged into an outstanding fill. Instead, the fill unit aborts an install whose line is
+matched by a write lookup, and a fill that may be older than a write is not installed at all. The fill
+unit's steps and the port-level outcome of every rule are given in the interface specification.
+
+These rules and the recall window are model-checked in Murphi (``make model``) before the sequencer and reorder buffer
+RTL is written. The design review lists what the models found.
+
+Recall window
+=============
+
+The recall window follows the scheme of forwarding memory data ahead of its check and holding the pipeline when the
+check fails (*Architectures pour des circuits fiables de hautes performances*, section 2.5). Delivery state is restored
+from short per-cycle histories, as in section 4.2 of the same thesis.
+
+Detection is registered at the end of cycle 4. Registered copies of it, placed near their loads, hold the reorder
+buffer and the pending table for one cycle (cycle 5). This reaches about 300 flops. The reorder buffer keeps, for each
+of the last three cycles, the handle that was loaded into the output register. In the hold cycle it clears the sent
+state of the failing beat and of every beat loaded after it, cancels a staged drain beat, and marks the transfers after
+the failing beat and any beat still in the output register as recalled. Nothing is loaded into the output register at
+the end of the hold cycle. The corrected beat and the recalled beats then leave again from the macros, in per-ID order,
+with ``fe_rsp_resend`` set.
+
+Only a beat that left raw through the bypass and has not been recalled can start a hold. A detection on any other beat
+only updates the counters and the last error address, because that beat is already being resent corrected. An
+uncorrectable beat is not recalled unless it lies inside a window. Slots, pending entries and pins are released only
+when their beats have a final status.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 16 36
+
+   * - Role
+     - Macro
+     - Count
+     - Size (um)
+     - Organization
+   * - Check-line banks
+     - ``fakeram_256x64``
+     - 8
+     - 16.72 x 42.0
+     - bank k holds lane k of every line, row {way, set}
+   * - Tags
+     - ``fakeram7_128x64``
+     - 1
+     - 16.72 x 21.6
+     - one row per set, the two ways' 24-bit tags
+   * - Reorder buffer
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - row {slot, beat}, macro m holds beat bits 64m+63 to 64m
+
+Each macro sits behind an ``sram_*`` wrapper. The tag macro and the register files need simulation models of the
+project's own, because the kit's models are empty or have other ports. Each macro has one typical timing view
+(0.7 V, 25 C), so every figure that depends on macro timing is an estimate, and a 10% derate is applied to it.
+
+Clock domains and resets
+========================
+
+There are two reset domains. ``rst_n`` resets the ``clk`` domain and ``s_axil_aresetn`` the ``axi_clk`` domain. Each is
+asserted asynchronously and released through its own two-flop synchronizer, whose first stage clears asynchronously
+and whose second stage is an ordinary scan flop. The synchronized reset therefore asserts at the next clock edge and
+releases two edges after the input rises. All other registers use synchronous resets from the synchronized signals,
+because ASAP7 scan flops have no asynchronous reset. The ``axi_clk`` synchronizer takes ``s_axil_aresetn`` AND
+``rst_n``.
+
+A reset of ``rst_n`` alone clears the whole ``clk`` domain. This includes the configuration registers, counters and
+last-error registers, which live in the ``clk`` domain, and every slot, pending entry and write entry. The partition
+is cleared through the power-up sequence, which runs after every release of ``rst_n`` while VDD_SW is on. This
+empties the cache, so no line outlives a lost bank write. The divider of ``axi_clk`` is held by the same reset, so
+``axi_clk`` stops until the release. The AXI4-Lite bus state is then cleared as well, since its synchronizer also sees
+``rst_n``.
+
+A reset of ``s_axil_aresetn`` alone clears only the AXI4-Lite bus state (handshakes, pending response, read data and
+``s_axil_phase``). Configuration, counters and traffic are not touched.
+
+No port accepts a transfer while the logic behind it is in reset. The interface specification gives what each reset
+looks like at the ports, including the required reset of the scheduler and data path together with ``rst_n``.
+
+Scan and clock gating
+=====================
+
+Scan is full. Every flop is on a chain except the first stages of the synchronizers. The top has 16 chains
+(``scan_in[15:0]``, ``scan_out[15:0]``), and chains 14 and 15 run through the partition's own scan ports. Scan flops
+replace the flops after synthesis, and the chains are stitched and balanced by the flow.
+
+VDD_SW must be on during test. ``test_mode`` opens every clamp on the always-on side. Otherwise the clamp enable
+register, which is itself on a chain, would take each bit of the shift data and cut the partition's chains whenever
+it held the clamping value.
+
+Clock gating is explicit in the RTL. Every register group with a common enable has its own ``clock_gate`` instance,
+an ICG cell whose test enable is ``scan_en``.
+
+Power domains
+=============
+
+``check_cache`` is the whole VDD_SW domain: its nine macros, the tags, the valid and LRU flops, the lookup pipeline,
+the fill unit and the bank write queue. Each of its 49 output bits passes a ``clamp`` on the always-on side, an AND
+gate that forces 0. The clamp enable comes from ``power_control`` and is released while ``test_mode`` is 1. Signals
+into the partition need no isolation. The cache returns empty after power-up, and nothing is retained.
+
+Note that ``idle`` reads 0 through its clamp, which means busy. ``power_control`` therefore reads it only while the
+clamps are open, and ``STATUS.fill_busy`` is qualified with the power state.
+
+.. list-table:: Power control states
+   :header-rows: 1
+   :widths: 12 88
+
+   * - State
+     - What happens
+   * - ON
+     - The clamps are open. Lookups, fills and write-through updates run as the enables allow. ``pwr_on_good`` is
+       ignored.
+   * - DRAIN
+     - Entered when ``pwr_off_req`` rises. No new lookup starts and every new read misses. Fills are dropped. Pinned
+       lines, write hits already looked up and the bank write queue drain. The state ends in OFF when no line is pinned
+       and ``idle`` is 1, even if ``pwr_off_req`` has fallen meanwhile. ``pwr_on_good`` is ignored.
+   * - OFF
+     - The clamps are closed and the partition reset is asserted. ``pwr_off_ack`` is 1, and the board may switch
+       VDD_SW off. Every read misses and takes its check word from its pending entry.
+   * - WAKE
+     - Entered from OFF while ``pwr_off_req`` is 0 and ``pwr_on_good`` is 1. The partition is held in reset for 16
+       cycles, which clears its valid and LRU flops, bank write queue and fill unit. The clamps then open,
+       ``pwr_off_ack`` falls and the state returns to ON with an empty cache. A rise of ``pwr_off_req`` returns the
+       state to OFF.
+
+The reset state of ``power_control`` is OFF, with ``pwr_off_ack`` at 1. After every release of ``rst_n`` it spends
+one cycle in OFF and runs WAKE when VDD_SW is on, so the partition reset lasts 17 cycles. When VDD_SW is off it stays
+in OFF.
+
+The UPF (``upf/iecc.upf``) describes VDD, VDD_SW and VSS, the two domains and the clamp strategy. Sign-off does not
+read it, so the four-state simulation of power-down and power-up on the final netlist covers this behavior.
+
+Floorplan
+=========
+
+The data flow runs east and west. Requests and write data enter on the west edge and leave as commands and write
+beats on the east edge. Read beats enter on the east, pass three register stages across the die and leave on the west.
+The check-line cache sits in a strip against the north edge, and the reorder macros and tables fill the south half.
+
+Partition
+---------
+
+The partition is drawn tight around its content. Its eight banks stand in one row of four mirrored pairs. Each pair
+faces a channel that holds its local logic, and the tag macro at the west end faces a channel of its own. The word
+select, the fill unit and the bank write queue run in a band along the south edge, where the partition's signal pins
+are. The flow computes the outline from the synthesized cell area. With the floorplan's current settings (edge
+margin 1.08 um, channels 8.1 um, 2.16 um between pairs, a south band of at least 6 um), the first estimate is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Arithmetic
+   * - Bank macro area
+     - 16.72 x 42.0 = 702.2 um2, eight banks 5,617.9 um2
+   * - Tag macro area
+     - 16.72 x 21.6 = 361.2 um2
+   * - Strip width
+     - 16.72 + 8.1 + 4 x (2 x 16.72 + 8.1) + 3 x 2.16 + 2 x 1.08 = 199.6 um
+   * - Channel area
+     - 5 x 8.1 x 42.0 + 16.72 x (42.0 - 21.6) = 2,042 um2
+   * - South band
+     - 6 um, rounded up to 23 rows (6.21 um). The band stays at this minimum while the cells fit the channels and
+       the band at 55% density, that is up to 0.55 x (2,042 + 6 x 197.5) = 1,775 um2 of cells.
+   * - Strip height
+     - 42.0 + 6.21 + 2 x 1.08 = 50.37 um, 187 rows (50.49 um)
+   * - Outline
+     - 199.6 x 50.5 um = 10,080 um2
+   * - Content
+     - 5,979 um2 of macros and about 1,000 um2 of cells (estimate), 69% of the outline
+
+Outline and utilization
+-----------------------
+
+The die is a rectangle twice as wide as it is tall. Starting utilization is 54%, measured at ``iecc`` with
+``check_cache`` counted at its full outline: the cell area of ``iecc``, plus the reorder macros, plus the partition
+outline, over the core area. The core is inset 2 um from the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Arithmetic (estimate)
+   * - Top-level cells
+     - 45,000 placed cells x 0.17 um2 = 7,650 um2
+   * - Reorder macros
+     - 4 x 8.36 x 33.6 = 4 x 280.9 = 1,123.6 um2
+   * - Partition outline
+     - 10,080 um2
+   * - Core area at 54%
+     - (7,650 + 1,124 + 10,080) / 0.54 = 34,915 um2, about 264 x 132 um
+   * - Die
+     - 270 x 135 um, core 266 x 131 um = 34,846 um2, utilization 54.1%
+
+The mean cell area of 0.17 um2 is an estimate, and the die is recomputed from the first synthesis. Outside the
+partition and the macros, the top's own cells take about 34% of the free area, which leaves room for the 256-bit
+buses and their repeaters.
+
+Placement
+---------
+
+The figures below are for the 270 x 135 um estimate (W is the die width, H its height).
+
+* West band, about 0.12 W (32 um), narrowed to about 27 um beside the partition: request mapper, write-data input
+  registers and encoders, response and status output stages.
+* Partition: lower-left corner at about (29.5, 82.5), against the north edge of the core. Its lower edge clears the
+  keep-out by 7.5 um.
+* Keep-out: 15 x 15 um centered at (0.75 W, 0.5 H) = (202.5, 67.5), below the partition's east part. It holds no cells
+  and no wires on M1 to M4. The return path from the banks passes above it to the east band.
+* East band, about 0.15 W (40 um), full height: return input registers, check-word select, decoders, command
+  arbiters and output registers, write-data output registers.
+* South half, middle: pending, slot and write tables beside the east band and around the keep-out, and the four
+  reorder macros in two mirrored pairs (pins facing the channel inside each pair) between the decoders and the west
+  band. The middle register ``rd2`` of the return path lies between them, so that each of the three stages spans
+  about 110 um.
+* South edge: ``csr_axil``, ``power_control``, the clock divider and the clock roots.
+* Clamps: in the always-on rows just below the partition's south edge.
+
+Pins
+----
+
+Ports on the west and east edges use M4 and M6. Ports on the south edge use M5 and M7. Each interface is placed as one
+group, in the order of the logic it meets: on the west edge from north to south ``fe_req``, ``fe_wd``, ``fe_wrsp``,
+``fe_sts``, ``fe_rsp``, and on the east edge ``sch_rd``, ``sch_wr``, ``dp_rd``, ``dp_wd``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 20 30 24
+
+   * - Edge
+     - Pins
+     - Length
+     - Tracks (pitch)
+     - Use
+   * - West
+     - 605
+     - 135 um
+     - M4 2,812 (48 nm), M6 2,109 (64 nm)
+     - 12% of tracks, 0.22 um per pin
+   * - East
+     - 671
+     - 135 um
+     - M4 2,812, M6 2,109
+     - 14% of tracks, 0.20 um per pin
+   * - South
+     - 148
+     - 270 um
+     - M5 5,625 (48 nm), M7 4,218 (64 nm)
+     - 1.5% of tracks
+   * - Partition, south
+     - 468
+     - 199.6 um
+     - M5 4,158 (48 nm)
+     - 11% of tracks
+
+Layers
+------
+
+Signals route on M2 to M7. M8 and M9 carry power only. Inside the partition, signals stay on M5 and below, and its
+supply pins are straps on M6, so that the top can cross it on M6 and M7. The macros block M1 to M4 over their whole
+area.
+
+Bumps
+-----
+
+Bumps sit on a 40 um grid whose first row and column are 20 um from the die's lower-left corner. On a 270 x 135 um die
+that gives 7 columns (x = 20 to 260 um) and 3 rows (y = 20, 60 and 100 um), 21 bumps in all. The five bumps of the
+row at y = 100 um between x = 60 and 220 um lie over the partition. Three of them (x = 60, 140 and 220 um) carry VDD_SW
+and two carry VSS, because VSS is also fed from outside the partition. The other 16 bumps alternate VDD and VSS in a
+checkerboard. The bump positions are given to sign-off as its power sources.
+
+Clocking
+========
+
+``clk`` enters at its port and passes a ``clock_mux`` at the root of the core tree. In ``scan_shift`` the mux selects
+``scan_clk``. The partition's ``clk`` port is driven from the core tree.
+
+``axi_clk`` comes from ``clock_divider``: a divider flop on the core clock, followed by a clock buffer cell. The
+generated clock is defined on that buffer's output, divided by 2 from ``clk``, with its rising edges on ``clk`` rising
+edges. A second ``clock_mux`` at the root of the AXI tree selects ``scan_clk`` in ``scan_shift``, which bypasses the
+divider. ``test_mode`` selects both muxes, and the constraints hold ``test_mode`` and ``scan_en`` at 1 by case
+analysis in ``scan_shift`` and at 0 in the functional modes. At ``check_cache`` the scan clock is created on the
+partition's ``clk`` port under the name ``scan_clk``.
+
+``s_axil_phase`` is a flop on ``axi_clk`` that toggles at every ``axi_clk`` rising edge, so its period is four ``clk``
+cycles. It changes right after each ``axi_clk`` rising edge, so the ``clk`` edges at which its value changes are the
+``axi_clk`` rising edges. The AXI4-Lite reset clears it to 0. It gives the divided clock's phase at the boundary, so
+that the SoC can run its AXI4-Lite master on ``clk`` in step with the block.
+
+Paths between ``clk`` and ``axi_clk`` are synchronous and timed. A register write crosses from ``axi_clk`` to ``clk``
+as a strobe of one ``axi_clk`` cycle, which the ``clk`` side qualifies with the phase so that it acts on it once. Reads
+sample ``clk``-domain registers at an ``axi_clk`` edge. The only asynchronous inputs are ``rst_n`` and
+``s_axil_aresetn``, which reach only their synchronizers. ``scan_clk`` is defined only in ``scan_shift``. In
+``func_off`` the clamp enable is held closed by case analysis, so no path starts in the partition.
+
+Timing budgets
+==============
+
+Port budgets
+------------
+
+The budgets come from the specification's limits. The internal share is the period less the external delay and the
+33 ps setup uncertainty. Inputs are driven by ``BUFx2_ASAP7_75t_L``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 14 16 16
+
+   * - Interface
+     - Clock
+     - External (ps)
+     - Internal (ps)
+     - Output load (fF)
+     - Edge
+   * - ``fe_*``
+     - clk
+     - 440
+     - 638
+     - 4
+     - west
+   * - ``sch_*``, ``dp_*``
+     - clk
+     - 500
+     - 578
+     - 8
+     - east
+   * - ``s_axil_*``
+     - axi_clk
+     - 1,000
+     - 1,189
+     - 4
+     - south
+   * - ``pwr_*``
+     - clk
+     - 600
+     - 478
+     - 4
+     - south
+   * - every port in ``scan_shift``
+     - scan_clk
+     - 4,000
+     - 5,967
+     - 4
+     - all
+
+Every functional input is registered next to its pin, every functional output comes from registers through at most a
+few gates, and no path runs from an input port to an output port. The scan budget is 40% of the shift period. It is a
+choice of this specification, since the requirements give none.
+
+Note that the minimum input delay is 0. Every input path must therefore be slower than the clock insertion delay at its
+port register at the fast corner, plus the 8 ps hold uncertainty. The port registers are kept near the root of their
+tree, and the hold buffers that remain (estimate 3,000 cells over the 1,424 ports) are part of the placed total.
+
+Return path across the partition edge
+-------------------------------------
+
+The return path crosses the partition boundary twice. In cycle 1 the bank address goes in, and in cycle 2 the check
+word comes out through the clamps to ``chk3`` in the east band. Budgets are measured from the mean clock arrival at the
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 20 20
+
+   * - Cycle
+     - Step
+     - Time (ps)
+     - Side
+   * - 1
+     - ``rd1`` clock to output, slot table read by tag, address driven about 100 um to the partition pins
+     - 600
+     - iecc
+   * - 1
+     - address select and fanout to the eight banks, bank setup 55 ps (50 ps derated)
+     - 478
+     - check_cache
+   * - 1
+     - setup uncertainty
+     - 33
+     -
+   * - 2
+     - bank clock to output 240 ps (218 ps derated), one AND-OR level of word and half select, drive to the pins at
+       the partition's east end
+     - 528
+     - check_cache
+   * - 2
+     - clamp, route past the keep-out to the east band (about 40 um), ``chk3`` setup
+     - 550
+     - iecc
+   * - 2
+     - setup uncertainty
+     - 33
+     -
+
+The lines of each cycle add up to the 1,111 ps period. The partition's constraints carry its share as input and output
+delays on ``bank_read_*`` and ``bank_check``. The other partition ports are registered on both sides and get 500 ps
+each way.
+
+Forward path
+------------
+
+Each of the three stages of the forward path (``rd1`` to ``rd2`` to the output register) carries 256 bits about
+110 um plus a two-way select. At an estimated 0.8 ps/um for repeated wire at the slow corner, that is about 90 ps of
+wire per stage.
+
+Power grid and IR drop
+======================
+
+Static IR drop must stay within 3% at 1.25 times the peak workload. Drop is linear in current, so this is 2.4% at the
+workload's own power, which is what sign-off measures. Because the drops of the two levels add on VDD_SW and VSS, the
+2.4% is divided between the levels as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - Share
+     - At 0.7 V
+     - Rails
+   * - ``iecc``
+     - 1.8%
+     - 12.6 mV
+     - VDD, VDD_SW and VSS
+   * - ``check_cache``
+     - 0.6%
+     - 4.2 mV
+     - VDD_SW and VSS
+
+VDD is held to the top's 1.8% as well, since a level has one limit.
+
+The grid has M1 and M2 rails on the cell rows, M5 and M6 straps, and M8 and M9 straps that carry the bumps down. The
+partition has its own VDD_SW and VSS grid on M1, M2, M5 and M6, with its M6 straps as its supply pins. Over the
+partition the top drops VDD_SW from M9 to those M6 pins through a grid of its own. The VDD grid stops at the partition
+edge, and VSS is joined in metal across it. The macros' M4 supply stripes connect to M5. The straps must leave the
+tracks that the 256-bit buses need. The first estimate is one VDD and one VSS strap every 10.8 um, 0.12 um wide on M5
+and 0.288 um on M6, which takes about 3% and 7% of those layers' tracks. Straps are widened only where the IR maps
+show it.
+
+SRAM power for IR analysis is 3.0 mW per active bank, 2.0 mW for the tag macro and 3.5 mW per reorder macro with both
+ports busy. The peak workload keeps all eight banks and all four reorder macros active, so the macros draw 26 mW on
+VDD_SW and 14 mW on VDD. Cell power comes from the workload run. A first guess of 1 uW per placed cell gives 45 mW on
+VDD and 5 mW on VDD_SW (estimate), or about 84 mA and 44 mA at 0.7 V over 9 VDD and 3 VDD_SW bumps.
+
+Sizing
+======
+
+``PENDING_ENTRIES`` (a parameter of ``iecc``) sets the pending table: 32 planned, 16 to 48 accepted. A pending entry
+costs about 250 cells (estimate), so the range moves the total by about 4,000 cells either way. After the first
+synthesis it is set within the range to bring the placed total of both levels nearest 50,000 cells.
+
+Sustained random-read throughput scales with it. A missing read holds its entry for two DRAM round trips plus decode,
+T cycles, so the rate is about 2 x ``PENDING_ENTRIES`` / T beats per cycle. The workload run records the figure.
