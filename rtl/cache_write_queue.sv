@@ -18,6 +18,7 @@ module cache_write_queue (
   input  logic         update_way,
   input  logic [2:0]   update_lane,
   input  logic [63:0]  update_word,
+  output logic         update_written,
 
   // banks taken by the return path this cycle
   input  logic [7:0]   bank_read,
@@ -81,6 +82,15 @@ module cache_write_queue (
 
   for (genvar bank = 0; bank < 8; bank++) begin : bank_data
     assign write_data[64*bank +: 64] = head_fill ? line_data[64*bank +: 64] : head_word;
+  end
+
+  // Report each word once its bank is written
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_written <= 1'b0;
+    end else begin
+      update_written <= head_done & ~head_fill;
+    end
   end
 
   // Refill the head from the ring, else from this cycle's fill, else from its word

@@ -33,6 +33,7 @@ module check_cache (
   input  logic         update_way,
   input  logic [2:0]   update_lane,
   input  logic [63:0]  update_word,
+  output logic         update_written,
 
   // return-path check reads
   input  logic         bank_read_valid,
@@ -174,25 +175,26 @@ module check_cache (
 
   // Bank write queue
   cache_write_queue write_queue (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .push_fill    (push_fill),
-    .push_row     (push_row),
-    .line_data    (line_data),
-    .queue_room   (queue_room),
-    .fill_queued  (fill_queued),
-    .update_ready (update_ready),
-    .update_valid (update_valid),
-    .update_set   (update_set),
-    .update_way   (update_way),
-    .update_lane  (update_lane),
-    .update_word  (update_word),
-    .bank_read    (bank_read),
-    .bank_write   (bank_write),
-    .write_row    (write_row),
-    .write_data   (write_data),
-    .empty_next   (queue_empty_next)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .push_fill      (push_fill),
+    .push_row       (push_row),
+    .line_data      (line_data),
+    .queue_room     (queue_room),
+    .fill_queued    (fill_queued),
+    .update_ready   (update_ready),
+    .update_valid   (update_valid),
+    .update_set     (update_set),
+    .update_way     (update_way),
+    .update_lane    (update_lane),
+    .update_word    (update_word),
+    .update_written (update_written),
+    .bank_read      (bank_read),
+    .bank_write     (bank_write),
+    .write_row      (write_row),
+    .write_data     (write_data),
+    .empty_next     (queue_empty_next)
   );
 
   // Give the return path its bank

@@ -2,7 +2,7 @@
 module check_sequencer
   import iecc_pkg::*;
 #(
-  parameter int PENDING_ENTRIES = 32,
+  parameter int PENDING_ENTRIES = 16,
   parameter int WRITE_BEATS = 8
 ) (
   input  logic         clk,
@@ -79,6 +79,7 @@ module check_sequencer
   output logic         update_way,
   output logic [2:0]   update_lane,
   output logic [63:0]  update_word,
+  input  logic         update_written,
   output logic         bank_read_valid,
   output logic [2:0]   bank_read_lane,
   output logic [7:0]   bank_read_row,
@@ -411,6 +412,7 @@ module check_sequencer
     .update_way           (update_way),
     .update_lane          (update_lane),
     .update_word          (update_word),
+    .update_written       (update_written),
     .pin_set              (pin_query_set),
     .pin_ways             (write_pin_ways),
     .updates_pending      (updates_pending),

@@ -1,6 +1,6 @@
 // CUTWORK-IECC top level
 module iecc #(
-  parameter int PENDING_ENTRIES = 32
+  parameter int PENDING_ENTRIES = 16
 ) (
   // clock and reset
   input  logic         clk,
@@ -138,6 +138,7 @@ module iecc #(
   logic [6:0]  cache_pin_query_set;
   logic        cache_fill_ready;
   logic        cache_update_ready;
+  logic        cache_update_written;
   logic        cache_idle;
   logic [1:0]  cache_scan_out;
   logic [31:0] cache_bank_check;
@@ -149,6 +150,7 @@ module iecc #(
   logic [6:0]  pin_query_set;
   logic        fill_ready;
   logic        update_ready;
+  logic        update_written;
   logic        idle;
   logic [1:0]  partition_scan_out;
   logic [31:0] bank_check;
@@ -453,6 +455,7 @@ module iecc #(
     .update_way(update_way),
     .update_lane(update_lane),
     .update_word(update_word),
+    .update_written(update_written),
     .bank_read_valid(bank_read_valid),
     .bank_read_lane(bank_read_lane),
     .bank_read_row(bank_read_row),
@@ -577,6 +580,7 @@ module iecc #(
     .update_way(update_way),
     .update_lane(update_lane),
     .update_word(update_word),
+    .update_written(cache_update_written),
     .bank_read_valid(bank_read_valid),
     .bank_read_lane(bank_read_lane),
     .bank_read_row(bank_read_row),
@@ -591,15 +595,15 @@ module iecc #(
 
   // Clamp the partition's control outputs on the always-on side
   clamp #(
-    .WIDTH(17)
+    .WIDTH(18)
   ) u_cache_clamp_control (
     .data_in({cache_lookup_block, cache_result_valid, cache_result_hit, cache_result_way,
               cache_pin_query_valid, cache_pin_query_set, cache_fill_ready, cache_update_ready,
-              cache_idle, cache_scan_out}),
+              cache_update_written, cache_idle, cache_scan_out}),
     .pass(clamp_pass),
     .data_out({lookup_block, result_valid, result_hit, result_way,
                pin_query_valid, pin_query_set, fill_ready, update_ready,
-               idle, partition_scan_out})
+               update_written, idle, partition_scan_out})
   );
 
   // Clamp the partition's check bits on the always-on side

@@ -2,7 +2,7 @@
 module request_mapper
   import iecc_pkg::*;
 #(
-  parameter int PENDING_ENTRIES = 32,
+  parameter int PENDING_ENTRIES = 16,
   parameter int WRITE_BEATS = 8
 ) (
   input  logic         clk,

@@ -63,6 +63,7 @@ module write_queue
   output logic                     update_way,
   output logic [2:0]               update_lane,
   output logic [63:0]              update_word,
+  input  logic                     update_written,
 
   // line pins of write hits
   input  logic [6:0]               pin_set,
@@ -98,6 +99,8 @@ module write_queue
   logic [WRITE_ENTRIES-1:0] drained;
   logic [WRITE_ENTRIES-1:0] responded;
   logic [WRITE_ENTRIES-1:0] update_done;
+  logic [WRITE_ENTRIES-1:0] written;
+  logic [WRITE_ENTRIES-1:0] landed;
   logic [WRITE_ENTRIES-1:0] load;
   logic [WRITE_ENTRIES-1:0] capture_first;
   logic [WRITE_ENTRIES-1:0] capture_second;
@@ -121,6 +124,9 @@ module write_queue
   logic [INDEX-1:0]         drain_pointer;
   logic                     drain_phase;
   logic [INDEX-1:0]         update_pointer;
+  logic [INDEX-1:0]         order [WRITE_ENTRIES];
+  logic [INDEX-1:0]         order_tail;
+  logic [INDEX-1:0]         order_head;
   logic [INDEX-1:0]         response_pointer;
   logic                     command_pending;
   logic                     command_skip;
@@ -248,6 +254,7 @@ module write_queue
       drained <= '0;
       responded <= '0;
       update_done <= '0;
+      written <= '0;
     end else begin
       valid <= (valid | load) & ~freed;
       beat_first <= (beat_first | capture_first) & ~freed;
@@ -258,11 +265,14 @@ module write_queue
       drained <= (drained | emptied) & ~freed;
       responded <= (responded | answered) & ~freed;
       update_done <= (update_done | passed) & ~freed;
+      written <= (written | landed) & ~freed;
     end
   end
 
-  // Report completion to reads, for rules 2 and 3
-  assign writes_block_done = ~valid | refused | (data_sent & (check_sent | ecc_off) & (~hit | update_done));
+  // Report completion to reads, for rules 2 and 3.
+  // A hit counts only once its word is in the bank, because return reads can hold the partition's queue head for any
+  // number of cycles, and a younger read of the block would decode against the old word.
+  assign writes_block_done = ~valid | refused | (data_sent & (check_sent | ecc_off) & (~hit | written));
   assign writes_line_done = ~valid | refused | ecc_off | check_sent;
 
   // Find older writes of a read's line and block
@@ -458,6 +468,34 @@ module write_queue
   assign update_lane = block[update_pointer][8:6];
   assign update_word = {word_second[update_pointer], word_first[update_pointer]};
 
+  // Match each written pulse to the oldest pushed word.
+  // Pulses come in push order, and a word is pushed only while its entry is valid, so at most WRITE_ENTRIES wait.
+  always_ff @(posedge clk) begin
+    if (update_push) begin
+      order[order_tail] <= update_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      order_tail <= '0;
+      order_head <= '0;
+    end else begin
+      if (update_push) begin
+        order_tail <= order_tail + 1'b1;
+      end
+      if (update_written) begin
+        order_head <= order_head + 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < WRITE_ENTRIES; entry++) begin
+      landed[entry] = update_written & (order[order_head] == INDEX'(entry));
+    end
+  end
+
   // Pin write hits until their word is pushed
   assign pinned = valid & hit & ~update_done;
 
@@ -469,10 +507,11 @@ module write_queue
 
   assign pin_ways[0] = |(pin_match & ~way);
   assign pin_ways[1] = |(pin_match & way);
-  assign updates_pending = |pinned;
+  assign updates_pending = |(valid & hit & ~written);
 
   // Free the head once every step is done
-  assign head_free = valid[head] & commands_done[head] & drained[head] & responded[head] & update_done[head];
+  assign head_free = valid[head] & commands_done[head] & drained[head] & responded[head] & update_done[head]
+                   & (~hit[head] | written[head]);
 
   always_ff @(posedge clk) begin
     if (reset) begin

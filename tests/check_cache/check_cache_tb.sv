@@ -27,6 +27,7 @@ module check_cache_tb;
   logic         update_way;
   logic [2:0]   update_lane;
   logic [63:0]  update_word;
+  logic         update_written;
   logic         bank_read_valid;
   logic [2:0]   bank_read_lane;
   logic [7:0]   bank_read_row;
@@ -102,6 +103,57 @@ module check_cache_tb;
       block_pulses <= block_pulses + 1;
     end
   end
+
+  // Follow each pushed word to its bank write and expect its written pulse one cycle later
+  typedef struct {
+    logic [7:0]  row;
+    logic [2:0]  lane;
+    logic [63:0] word;
+  } queued_word_t;
+
+  queued_word_t queued_words [$];
+  logic         pulse_due;
+  int           words_pushed;
+  int           words_written;
+  longint       last_pulse;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      queued_words.delete();
+      pulse_due <= 1'b0;
+      if (update_written !== 1'b0) begin
+        $display("ERROR cycle %0d: update_written high in reset", cycle);
+        errors <= errors + 1;
+      end
+    end else begin
+      if (update_written !== pulse_due) begin
+        $display("ERROR cycle %0d: update_written %b, expected %b", cycle, update_written, pulse_due);
+        errors <= errors + 1;
+      end
+      if (update_written === 1'b1) begin
+        words_written <= words_written + 1;
+        last_pulse <= cycle;
+      end
+      pulse_due <= 1'b0;
+      if (queued_words.size() != 0) begin
+        queued_word_t oldest;
+        oldest = queued_words[0];
+        if (dut.bank_write[oldest.lane] && dut.write_row == oldest.row && dut.write_data[64*oldest.lane +: 64] == oldest.word) begin
+          pulse_due <= 1'b1;
+          void'(queued_words.pop_front());
+        end
+      end
+      if (update_valid && update_ready) begin
+        queued_words.push_back('{{update_way, update_set}, update_lane, update_word});
+        words_pushed <= words_pushed + 1;
+      end
+    end
+  end
+
+  task automatic expect_pulses(input int pushed, input int written, input string name);
+    check(words_pushed == pushed && words_written == written,
+          $sformatf("%s: %0d words pushed and %0d written pulses, expected %0d and %0d", name, words_pushed, words_written, pushed, written));
+  endtask
 
   // Stop a hung test
   initial begin
@@ -323,6 +375,8 @@ module check_cache_tb;
   logic [31:0]  expected_check;
   longint       fill_cycle;
   longint       first_block;
+  int           mark_pushed;
+  int           mark_written;
 
   initial begin
     errors = 0;
@@ -330,6 +384,9 @@ module check_cache_tb;
     cycle = 0;
     pin_queries = 0;
     block_pulses = 0;
+    words_pushed = 0;
+    words_written = 0;
+    last_pulse = 0;
     pinned_set = 7'd0;
     pinned_ways = 2'b00;
     scan_en = 1'b0;
@@ -589,8 +646,12 @@ module check_cache_tb;
 
     // Write a word through to a hit line
     $display("test write-through update");
+    fill_cycle = cycle;
     push_update(1'b0, SET_A, 3'd2, 64'h0123_4567_89ab_cdef);
     wait_idle("update");
+    tick();
+    expect_pulses(1, 1, "write-through update");
+    check(last_pulse - fill_cycle == 2, $sformatf("written pulse %0d cycles after the push, expected 2", last_pulse - fill_cycle));
     expect_word(1'b0, SET_A, 3'd2, 64'h0123_4567_89ab_cdef, "updated word");
     expect_word(1'b0, SET_A, 3'd3, line_a[64*3 +: 64], "neighbour word");
 
@@ -627,6 +688,51 @@ module check_cache_tb;
     expect_word(1'b0, 7'd11, 3'd4, 64'(3) << 40 | 64'h55, "last queued word wins");
     expect_word(1'b0, SET_A, 3'd4, line_a[64*4 +: 64], "read row of way 0 kept");
     expect_word(1'b1, SET_A, 3'd4, line_g[64*4 +: 64], "read row of way 1 kept");
+
+    // Hold a word behind return reads of its bank for many cycles
+    $display("test written pulse of a held word");
+    mark_pushed = words_pushed;
+    mark_written = words_written;
+    bank_read_valid = 1'b1;
+    bank_read_lane = 3'd2;
+    bank_read_row = {1'b1, SET_A};
+    bank_read_beat = 1'b0;
+    push_update(1'b0, SET_A, 3'd2, 64'h7777_0000_0000_0002);
+    for (int step = 0; step < 200; step++) begin
+      bank_read_beat = step[0];
+      tick();
+      check(update_written === 1'b0, "written pulse while the word's bank is read");
+    end
+    check(words_written == mark_written && idle === 1'b0, "word left the queue while its bank was read");
+    bank_read_valid = 1'b0;
+    tick();
+    check(update_written === 1'b1, "no written pulse in the cycle after the bank was freed");
+    tick();
+    check(update_written === 1'b0, "written pulse longer than one cycle");
+    check(words_pushed == mark_pushed + 1 && words_written == mark_written + 1, "held word: one push, one pulse");
+    expect_word(1'b0, SET_A, 3'd2, 64'h7777_0000_0000_0002, "held word");
+
+    // Hold three words, then a fill and a word, and count the pulses
+    $display("test written pulses in push order");
+    mark_pushed = words_pushed;
+    mark_written = words_written;
+    bank_read_valid = 1'b1;
+    bank_read_lane = 3'd6;
+    bank_read_row = 8'd0;
+    push_update(1'b0, 7'd44, 3'd6, 64'h6666_0000_0000_0044);
+    push_update(1'b0, 7'd44, 3'd1, 64'h1111_0000_0000_0044);
+    push_update(1'b0, 7'd45, 3'd6, 64'h6666_0000_0000_0045);
+    ticks(50);
+    check(words_written == mark_written, "pulse for a word queued behind a held word");
+    bank_read_valid = 1'b0;
+    fill_start(7'd63, TAG_E, make_line(12));
+    wait_state(dut.fill_unit.PUSH);
+    push_update(1'b0, 7'd46, 3'd0, 64'h0000_0000_0000_0046);
+    wait_idle("pulses in order");
+    ticks(2);
+    check(words_pushed == mark_pushed + 4 && words_written == mark_written + 4,
+          $sformatf("%0d pulses for %0d words around a fill", words_written - mark_written, words_pushed - mark_pushed));
+    expect_line(1'b0, 7'd63, make_line(12), "fill between held words banks");
 
     // Write other banks past a held one
     $display("test per-bank progress");
@@ -750,6 +856,7 @@ module check_cache_tb;
     fill(7'd41, TAG_D, line_d);
     expect_hit(7'd41, TAG_D, 1'b0, "fill after reset");
     expect_line(1'b0, 7'd41, line_d, "fill after reset banks");
+    check(words_written == words_pushed - 1, $sformatf("%0d written pulses for %0d words, one discarded by reset", words_written, words_pushed));
 
     // Report
     ticks(4);

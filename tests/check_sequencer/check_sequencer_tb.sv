@@ -82,6 +82,7 @@ module check_sequencer_tb;
   logic         update_way;
   logic [2:0]   update_lane;
   logic [63:0]  update_word;
+  logic         update_written;
   logic         bank_read_valid;
   logic [2:0]   bank_read_lane;
   logic [7:0]   bank_read_row;
@@ -224,6 +225,7 @@ module check_sequencer_tb;
     .update_way           (update_way),
     .update_lane          (update_lane),
     .update_word          (update_word),
+    .update_written       (update_written),
     .bank_read_valid      (bank_read_valid),
     .bank_read_lane       (bank_read_lane),
     .bank_read_row        (bank_read_row),
@@ -688,6 +690,26 @@ module check_sequencer_tb;
   logic         write_lookup_seen;
   logic [6:0]   write_lookup_set;
   logic [23:0]  write_lookup_tag;
+  logic         install_waiting;
+  logic         install_way;
+
+  // Bank write queue of the stand-in: words reach the line in push order after a random delay
+  typedef struct {
+    longint      due;
+    logic [6:0]  set;
+    logic        way;
+    logic [2:0]  lane;
+    logic [63:0] word;
+  } bank_word_t;
+
+  bank_word_t   bank_queue [$];
+  int           word_delay_min;
+  int           word_delay_max;
+  longint       word_due_last;
+  int           words_pushed;
+  int           words_written;
+  longint       word_written_cycle;
+  bank_word_t   word_written_last;
 
   task automatic preload(logic [39:6] block, logic way);
     logic [6:0]   set;
@@ -710,6 +732,10 @@ module check_sequencer_tb;
       fill_ready <= 1'b0;
       pin_query_valid <= 1'b0;
       write_lookup_seen <= 1'b0;
+      install_waiting = 1'b0;
+      update_written <= 1'b0;
+      bank_queue.delete();
+      word_due_last = 0;
     end else begin
       // Keep the ways hit by lookups of the last five cycles, which the sequencer's answer does not cover yet
       for (int age = 4; age > 0; age--) begin
@@ -742,12 +768,9 @@ module check_sequencer_tb;
       write_lookup_set <= lookup_set;
       write_lookup_tag <= lookup_tag;
 
-      // Write through
-      if (update_valid) begin
-        if (!update_ready) begin
-          fail("update sent while update_ready is low");
-        end
-        cache_line[update_set][update_way][64*update_lane +: 64] = update_word;
+      // Keep drained low while a word waits for its bank write
+      if (drained && bank_queue.size() != 0) begin
+        fail("drained while a write-through word is not yet written");
       end
 
       // Read a bank word in cycle 1, present it in cycle 2
@@ -755,8 +778,34 @@ module check_sequencer_tb;
         bank_check <= cache_line[bank_read_row[6:0]][bank_read_row[7]][64*bank_read_lane + 32*bank_read_beat +: 32];
       end
 
+      // Write the oldest due word after this cycle's bank read, and report it one cycle later
+      update_written <= 1'b0;
+      if (bank_queue.size() != 0 && bank_queue[0].due <= cycle) begin
+        word_written_last = bank_queue.pop_front();
+        cache_line[word_written_last.set][word_written_last.way][64*word_written_last.lane +: 64] = word_written_last.word;
+        update_written <= 1'b1;
+        word_written_cycle = cycle + 1;
+        words_written++;
+      end
+
+      // Queue write-through words
+      if (update_valid) begin
+        longint due;
+        if (!update_ready) begin
+          fail("update sent while update_ready is low");
+        end
+        due = cycle + 1 + $urandom_range(word_delay_min, word_delay_max);
+        if (due < word_due_last) begin
+          due = word_due_last;
+        end
+        word_due_last = due;
+        bank_queue.push_back('{due, update_set, update_way, update_lane, update_word});
+        words_pushed++;
+      end
+
       // Take a fill: beat 0, beat 1, pin query, then victim choice.
       // A write lookup of the line from the cycle before beat 0 on aborts the install, as in the partition.
+      // The victim is invalidated at once, and the line is written only after the words queued ahead of it.
       if (fill_valid && !fill_beat && fill_ready) begin
         fill_busy = 1'b1;
         fill_step = 0;
@@ -788,13 +837,19 @@ module check_sequencer_tb;
           free = ~pin_query_ways & ~recent_history[0][install_set] & ~recent_history[1][install_set] & ~recent_history[2][install_set]
                & ~recent_history[3][install_set] & ~recent_history[4][install_set];
           if (!duplicate && free != 2'b00 && !install_abort) begin
-            logic way;
-            way = free[0] ? (cache_valid[install_set][0] && free[1] && !cache_valid[install_set][1]) : 1'b1;
-            cache_tag[install_set][way] = install_tag;
-            cache_valid[install_set][way] = 1'b1;
-            cache_line[install_set][way] = install_line;
+            install_way = free[0] ? (cache_valid[install_set][0] && free[1] && !cache_valid[install_set][1]) : 1'b1;
+            cache_valid[install_set][install_way] = 1'b0;
+            install_waiting = 1'b1;
+          end
+        end
+        if (fill_step >= 3 && !(install_waiting && bank_queue.size() != 0)) begin
+          if (install_waiting && !install_abort) begin
+            cache_tag[install_set][install_way] = install_tag;
+            cache_valid[install_set][install_way] = 1'b1;
+            cache_line[install_set][install_way] = install_line;
             fills_installed++;
           end
+          install_waiting = 1'b0;
           fill_busy = 1'b0;
         end
       end else if (fill_valid) begin
@@ -970,6 +1025,10 @@ module check_sequencer_tb;
     detect_bypassed = 1'b0;
     lookup_block = 1'b0;
     update_ready = 1'b1;
+    word_delay_min = 0;
+    word_delay_max = 3;
+    words_pushed = 0;
+    words_written = 0;
     beats_stalled = 1'b0;
     sch_rd_hold = 0;
     sch_wr_hold = 0;
@@ -1054,6 +1113,51 @@ module check_sequencer_tb;
         fail("R1: read accepted ahead of the older write");
       end
     end
+
+    // Rule 2: a read behind a write hit waits until the partition has written the word into its bank
+    $display("check_sequencer unit: read behind a write hit held in the partition");
+    word_delay_min = 40;
+    word_delay_max = 300;
+    for (int trial = 0; trial < 6; trial++) begin
+      logic [39:6]  block;
+      longint       push_cycle;
+      int           written_before;
+      block = {24'h000031, 7'(trial + 8), 3'(trial)};
+      preload(block, 1'(trial));
+      mark = command_log.size();
+      written_before = words_written;
+      data = {16{$urandom()}};
+      send(1'b1, {block, 6'd0}, data);
+      send(1'b0, {block, 6'd0});
+      if (trial >= 3) begin
+        send(1'b0, {block[39:9], 3'(trial + 1), 6'd0});
+      end
+      push_cycle = 0;
+      while (push_cycle == 0) begin
+        wait_cycles(1);
+        if (words_pushed > written_before) begin
+          push_cycle = cycle;
+        end
+      end
+      settle(1000);
+      for (int count = 0; count < 400 && words_written == written_before; count++) begin
+        wait_cycles(1);
+      end
+      index = find_command(1'b1, 1'b0, block, mark);
+      if (words_written != written_before + 1 || word_written_last.set != block[15:9] || word_written_last.lane != block[8:6]) begin
+        fail("held write hit: its word was not pushed and written once");
+      end else if (index < 0) begin
+        fail("held write hit: no data read of the younger read");
+      end else if (command_cycle[index] <= word_written_cycle) begin
+        fail($sformatf("held write hit: data read accepted in cycle %0d, word written pulse in cycle %0d",
+                       command_cycle[index], word_written_cycle));
+      end
+      if (trial >= 3 && find_command(1'b1, 1'b0, {block[39:9], 3'(trial + 1)}, mark) < 0) begin
+        fail("held write hit: read of another block of the line missing");
+      end
+    end
+    word_delay_min = 0;
+    word_delay_max = 3;
 
     // R2: a write into a line whose fill is outstanding; the fill is not installed
     $display("check_sequencer unit: write into a line with its fill outstanding");
@@ -1196,6 +1300,7 @@ module check_sequencer_tb;
       mixed_requests = 300;
     end
     stress = 1'b1;
+    word_delay_max = 40;
     for (int request = 0; request < mixed_requests; request++) begin
       logic [39:6] block;
       block = {24'(24'h40 + $urandom_range(0, 5)), 7'($urandom_range(0, 3)), 3'($urandom_range(0, 7))};
@@ -1211,12 +1316,16 @@ module check_sequencer_tb;
     end
     settle(40 * mixed_requests + 2000);
     stress = 1'b0;
+    word_delay_max = 3;
     cache_usable = 1'b1;
     update_ready = 1'b1;
     wait_cycles(5);
+    if (words_written != words_pushed) begin
+      fail($sformatf("%0d write-through words pushed, %0d written", words_pushed, words_written));
+    end
 
-    $display("check_sequencer unit: %0d data beats, %0d reads, %0d refused, %0d write responses, %0d fills installed",
-             data_beats, reads_done, refused_done, write_responses, fills_installed);
+    $display("check_sequencer unit: %0d data beats, %0d reads, %0d refused, %0d write responses, %0d fills installed, %0d words written",
+             data_beats, reads_done, refused_done, write_responses, fills_installed, words_written);
     if (errors == 0) begin
       $display("check_sequencer unit: PASS");
     end else begin
