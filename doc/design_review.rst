@@ -4,12 +4,14 @@ Design review
 
 Before any design work, the plan was reviewed against the requirements by reviewers who had no part in it. They worked
 concrete cases through it and reported only faults they could show. The first table lists those findings and how the
-plan was fixed. The second lists faults found later, while the specification was written and the protocols were
-model-checked.
+plan was fixed. The second lists faults found later, while the specification was written, the protocols were
+model-checked and the built sequencer was reviewed.
 
-Covering runs are the testbench runs named by their plusargs (``+test=stream``, ``latency``, ``errors``,
-``workload``, ``hazards``, ``resets``, ``power``, ``registers``, ``backpressure`` and ``random``), the Murphi models run
-by ``make model``, the floorplan and placement runs with the floorplan check, and the scan shift simulation.
+Covering runs are the testbench runs named by their plusargs (``+test=stream``, ``latency``, ``errors``, ``workload``,
+``hazards``, ``resets``, ``power``, ``registers``, ``backpressure`` and ``random``), the unit testbenches run by
+``make units``, the Murphi models run by ``make model``, the floorplan and placement runs with the floorplan check,
+and the scan shift simulation. A model switch named in a row restores the earlier rule, and
+``make -C model model-counterexamples`` checks that each one still gives its counterexample.
 
 Review of the plan
 ==================
@@ -157,4 +159,60 @@ Later findings
      - serious
      - The beat stays offered unchanged, gets RECALL two cycles after its transfer, and is resent corrected.
      - ``errors``, ``backpressure``
+     - fixed
+   * - L7
+     - Two reads of X miss and a write to X is accepted while both lookups are in progress. The first read becomes the
+       leader without ``write_seen`` and the second merges. Their check read completes before the write's check
+       write, and the fill installs the old lane for good.
+     - serious
+     - ``write_seen`` also covers reads still in the lookup pipeline. Requests are dispatched in acceptance order, so a
+       leader created before the write's dispatch sees the write.
+     - Message model switch ``WRITE_SEEN_IN_LOOKUP``, ``hazards``
+     - fixed
+   * - L8
+     - A write to X hits and a read of X hits. The write's commands are accepted and its word is pushed into the bank
+       write queue, where it waits behind return reads. The read's data returns and reads the bank before the word is
+       written, so the new data decodes against the old check word.
+     - serious
+     - Rule 2 waits until the word is written into the bank, which the partition reports on ``update_written``.
+     - Message model switch ``RULE2_WAITS_FOR_BANK_WRITE``, sequencer unit bench, ``hazards``
+     - fixed
+   * - L9
+     - A write makes a second leader of line C. The first check line is given to the entries of both leaders, the
+       second read decodes and frees its entry, and its own check line then arrives for a free or reused entry.
+     - serious
+     - A check line goes only to its leader and the entries merged with it, found by the leader index in the tag.
+     - Message model switch ``WORDS_BY_LEADER``, ``hazards``
+     - fixed
+   * - L10
+     - A raw beat fails after an earlier read's slot has been freed and given to a new read. Restoring the delivery
+       state saved before the failure marks the new read's beats as sent, and it never completes. A beat stalled in
+       the output register longer than the history cannot be rewound either.
+     - serious
+     - The rewind works from a log of the beats loaded into the output register, not from a saved copy of the
+       delivery state.
+     - Pipeline model switch ``REWIND_BY_LOAD_LOG``, ``errors``
+     - fixed
+   * - L11
+     - Beat 0 of a read leaves raw and correctable. In the hold cycle the output register is loaded from the state
+       before the rewind, so beat 1 leaves ahead of the corrected beat 0.
+     - serious
+     - The hold stops the output-register load in its own cycle. A replay queue resends the rewound beats in their
+       original order before any other beat.
+     - Pipeline model switch ``HOLD_BLOCKS_LOADS``, ``errors``
+     - fixed
+   * - L12
+     - A lookup reads tags and valid bits in the cycle in which a fill clears its victim's valid bit. It compares with
+       the old valid bit and hits the evicted way.
+     - serious
+     - Valid bits are read in the compare stage, after the victim is cleared.
+     - Pipeline model switch ``VALID_READ_AT_COMPARE``, ``hazards``
+     - fixed
+   * - L13
+     - Found in review of the built sequencer. A write to line C looks up before a fill of C is sent but is dispatched
+       after it. The fill unit has already passed the write's lookup, and ``write_seen`` is set only at dispatch, so
+       the old lane is installed.
+     - serious
+     - No fill is sent while a write to its line is in the compare or result stage or the park register.
+     - Sequencer unit bench, ``hazards``
      - fixed

@@ -84,8 +84,8 @@ AXI4-Lite master on ``clk`` and let it drive and sample the port only at those e
 1,000 ps of the ``axi_clk`` edge.
 
 While ``rst_n`` is in reset, ``axi_clk`` stops and ``s_axil_phase`` does not change, so a master that follows the
-phase pauses. ``rst_n`` also clears the AXI4-Lite bus state, and ``s_axil_aresetn`` clears only the bus state. Reset
-your AXI4-Lite master whenever you assert either of them.
+phase pauses. ``rst_n`` also clears the AXI4-Lite bus state, and ``s_axil_aresetn`` clears only the bus state, while
+``s_axil_phase`` keeps toggling. Reset your AXI4-Lite master whenever you assert either of them.
 
 Both resets are asserted asynchronously and released through synchronizers inside the block, so you may drive them
 from any reset source.

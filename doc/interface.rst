@@ -594,11 +594,12 @@ Same check line
 ---------------
 
 Rule 3. A check read of line C is sent only after every older write to a block of C has had its check command
-accepted. A read that misses merges with the outstanding check read of its line, and sends none of its own, only
-while that check read has not returned and no write to C has been accepted since the read that started it (its
-leader) was accepted. Otherwise the read sends its own check read. The leader records such a write in its
-``write_seen`` flag, and a check line whose leader has ``write_seen`` set is used for the waiting reads but never
-installed in the cache.
+accepted. A read that misses merges with the outstanding check read of its line, and sends none of its own, only while
+that check read has not returned and no write to C has been accepted since the read that started it (its leader) was
+accepted, including a write accepted while the leader's lookup was still in progress. Otherwise the read sends its own
+check read. The leader records such a write in its ``write_seen`` flag, and a check line whose leader has
+``write_seen`` set is used for the waiting reads but never installed in the cache. A check line is used only by its
+leader and the reads merged with it, never by another leader of the same line.
 
 Reads of different blocks in one line, and check reads against data reads of unrelated blocks, are sent in any order.
 
@@ -611,8 +612,9 @@ enabled and the partition is on looks up its line whatever ``cache_enable`` says
 through to the bank once every older read of its block has been decoded (rule 1). Writes never allocate lines.
 
 A check line that returns for a leader is offered to the cache as a fill when the cache is usable, the leader has no
-``write_seen``, and the fill unit is idle in the cycle of the first beat. Otherwise the fill is dropped. The fill unit
-installs one line at a time in these steps:
+``write_seen``, no write lookup of the line has been compared but not yet taken by the sequencer, and the fill unit is
+idle in the cycle of the first beat. Otherwise the fill is dropped. The fill unit installs one line at a time in these
+steps:
 
 1. Read the tag row. The fill unit takes the tag port in a cycle without a lookup, or after waiting 8 cycles it takes
    it anyway and ``fe_req_ready`` is 0 for one cycle.
@@ -644,13 +646,14 @@ a raw beat of a read accepted with ECC enabled that is correctable and not insid
 * The beats newly offered on ``fe_rsp`` in F's cycles 4 and 5, at most two and of any ID, are inside F's window. Their
   transfers get RECALL too, whenever they are taken.
 * ``fe_req_ready`` is 0 in F's cycle 5 (the hold), and no beat is newly offered in F's cycle 6.
-* F, corrected, and the beats inside its window are then sent again from the reorder buffer with ``fe_rsp_resend`` = 1.
+* F, corrected, and the beats inside its window are then sent again from the reorder buffer with ``fe_rsp_resend`` = 1,
+  in their original order and ahead of every other beat.
 
-A beat inside a window starts no window of its own. If it holds a correctable error, it is resent corrected with
-CLEAN. If it holds an uncorrectable error, it is recalled like the others, resent unchanged in order, and its final
-status is POISON. A raw beat that is uncorrectable and not inside a window gets POISON on its transfer and is not
-resent. A beat that leaves from the reorder buffer rather than the bypass is already corrected and is recalled only
-when it falls inside a window.
+A beat inside a window starts no window of its own, but ``fe_req_ready`` is still 0 in its cycle 5 when it is raw and
+correctable. If it holds a correctable error, it is resent corrected with CLEAN. If it holds an uncorrectable error,
+it is recalled like the others, resent unchanged in order, and its final status is POISON. A raw beat that is
+uncorrectable and not inside a window gets POISON on its transfer and is not resent. A beat that leaves from the
+reorder buffer rather than the bypass is already corrected and is recalled only when it falls inside a window.
 
 Every beat of a read accepted with ECC enabled is decoded once, whatever path it takes, and counted once in the
 registers.
@@ -666,8 +669,8 @@ Backpressure
      - The block holds it when
      - Effect of a stall by the other side
    * - ``fe_req``
-     - no read slot, pending entry or write entry is free, in the hold cycle, for the one-cycle tag-port stall, and
-       during reset
+     - no read slot, pending entry or write entry is free, in cycle 5 of a raw beat with a correctable error, for the
+       one-cycle tag-port stall, and during reset
      - The front end waits, and nothing else is held.
    * - ``fe_wd``
      - no accepted write waits for beats
@@ -828,11 +831,11 @@ A request offered from the first cycle after the release is accepted as soon as 
 Reset of ``s_axil_aresetn`` alone
 ---------------------------------
 
-Only the AXI4-Lite bus state is cleared: handshakes, a pending response, the read data and ``s_axil_phase``, which
-is 0 and does not change while the port is in reset. The port accepts nothing and offers no response during the reset.
-A transaction in progress is abandoned, and a register write whose response had not been given may or may not have
-taken effect. Configuration, counters and traffic are not touched. The port's ready outputs rise within 4 ``axi_clk``
-cycles after ``s_axil_aresetn`` rises, and a transaction offered from the first cycle after the release is then taken
+Only the AXI4-Lite bus state is cleared: handshakes, a pending response and the read data. ``s_axil_phase`` keeps
+toggling, so your master stays in step. The port accepts nothing and offers no response during the reset. A
+transaction in progress is abandoned, and a register write whose response had not been given may or may not have taken
+effect. Configuration, counters and traffic are not touched. The port's ready outputs rise within 4 ``axi_clk`` cycles
+after ``s_axil_aresetn`` rises, and a transaction offered from the first cycle after the release is then taken
 normally.
 
 Power-down and power-up

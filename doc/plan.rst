@@ -62,52 +62,54 @@ Units
      - Module
      - Level
      - Contents
-     - Cells (estimate)
+     - Cells
    * - Request mapper
      - ``request_mapper``
      - iecc
      - request and write-data inputs, check-line address and lane, check-region refusal, hazard lookup
-     - 1,000
+     - 1,000 (estimate)
    * - Check-first sequencer
      - ``check_sequencer``
      - iecc
-     - pending table, 64-entry slot table, 8 write entries, miss merging, line pins, arbiters for ``sch_rd`` and
-       ``sch_wr``, the check-word register of the return path
-     - 15,000
+     - pending table, 64-entry slot table with block addresses, hit queue, 8 write entries and the write-data FIFO,
+       miss merging, line pins, arbiters for ``sch_rd`` and ``sch_wr``, the check-word register of the return path
+     - 41,000 (synthesized)
    * - Check-line cache
      - ``check_cache``
      - check_cache
      - tag macro, eight data banks, valid and LRU flops, lookup pipeline, fill unit, bank write queue, return-path
        word select
-     - 4,000
+     - 5,800 (synthesized)
    * - Codec
      - ``ecc_codec``
      - iecc
      - four ``secded_decoder`` and four ``secded_encoder`` instances on each 256-bit beat
-     - 4,000
+     - 2,900 (synthesized)
    * - Reorder buffer
      - ``reorder_buffer``
      - iecc
-     - four two-port macros, per-ID order, bypass, response and status stages, recall window and histories
-     - 7,000
+     - four two-port macros, per-ID order, bypass, response and status stages, recall window, load log and replay
+       queue
+     - 10,700 (synthesized)
    * - Registers
      - ``csr_axil``
      - iecc
      - AXI4-Lite slave, enables, check base, error counters, last error
-     - 1,500
+     - 750 (synthesized)
    * - Power control
      - ``power_control``
      - iecc
      - VDD_SW sequencer, clamp enable, partition reset
-     - 300
+     - 300 (estimate)
    * - Wrappers
      - ``clamp``, ``clock_gate``, ``clock_mux``, ``synchronizer``, ``clock_divider``, ``sram_*``
      - both
      - kit cells and macros
      -
 
-The cell counts are synthesis estimates and are replaced by the figures of the first synthesis. The sequencer
-figure is for 32 pending entries (see `Sizing`_).
+Synthesized counts are from the first synthesis of each unit, the sequencer's with yosys at the pending table size
+given under `Sizing`_. The partition count is after mapping to the kit's cells, 6,664 with generic mapping. The other
+counts are estimates.
 
 Read path
 =========
@@ -116,18 +118,22 @@ A request is accepted only when a read slot, a pending entry and a write entry a
 that ``fe_req_ready`` does not depend on the request. With ECC enabled, the mapper computes a read's check-line
 address and lane and starts a tag lookup with the set (``addr[15:9]``) and the tag (``addr[39:16]``). The lookup reads
 the tag macro in its first cycle, compares both ways in the second and presents hit and way in the third. The valid
-and LRU bits of all 128 sets are 384 flops in the partition, so a lookup never writes the macro. A read hit updates
-LRU, and a write hit does not.
+and LRU bits of all 128 sets are 384 flops in the partition, so a lookup never writes the macro. Valid bits are read
+in the compare cycle, so a lookup never hits a way that a fill cleared as its victim while the tags were read. A read
+hit updates LRU, and a write hit does not.
 
-On a hit, the slot records way, set and lane, the line is pinned, and the data read goes to ``sch_rd``. On a miss, the
-read's pending entry either merges with the active leader of its check line or becomes a leader and sends a check
-read. A check read carries tag bit 6 set and the leader's index in bits 5 to 0, and a data read carries its slot.
+The sequencer takes the requests with their lookup results one per cycle in acceptance order. A request that arrives
+in the hold cycle waits in a park register. On a hit, the slot records way, set and lane, the line is pinned, and the
+data read goes to ``sch_rd``. On a miss, the read's pending entry either merges with the active leader of its check
+line or becomes a leader and sends a check read. A read never merges into a leader whose check line is on the return
+input in the same cycle. A check read carries tag bit 6 set and the leader's index in bits 5 to 0, and a data read
+carries its slot.
 
-When the check line returns, every entry waiting on that leader captures its 64-bit word from the beat that carries
-its lane. Each entry keeps its word until its data has been decoded, so a miss never depends on the cache. The
-entries then send their data reads. The line is also handed to the partition as a fill when the cache is usable and
-the fill is installable (see `Ordering rules`_), and the fill unit was ready at the first beat. Otherwise the fill is
-dropped.
+When the check line returns, the leader named by the tag and the entries merged with it capture their 64-bit words
+from the beat that carries their lanes. Other leaders of the same line wait for their own check lines. Each entry
+keeps its word until its data has been decoded, so a miss never depends on the cache. The entries then send their data
+reads. The line is also handed to the partition as a fill when the cache is usable and the fill is installable (see
+`Ordering rules`_), and the fill unit was ready at the first beat. Otherwise the fill is dropped.
 
 The return path takes a beat in every cycle, because ``dp_rd`` has no ready. Cycle 0 is the cycle in which a beat is
 on the ``dp_rd`` pins.
@@ -161,12 +167,13 @@ on the ``dp_rd`` pins.
    * - 5
      - ``fe_sts`` for a beat transferred in cycle 3. Hold, if a correctable error was found. Corrected beat written to
        the reorder macros.
-     - the hold freezes slot and pending release and allocation
+     - the hold freezes allocation and release of slots and pending entries. Check words are still captured.
      - decode outputs valid
 
 The sequencer owns ``chk3``. The reorder buffer owns ``rd1``, ``rd2``, ``dec3`` and the output register. The codec's
 first register is the syndrome register. A side band of 9 bits travels with each beat through the codec: bypassed,
-ECC off, slot and beat.
+ECC off, slot and beat. For an ECC-off beat the codec's ``decode_enable_in`` is 0, which forces the syndrome to zero,
+so the beat passes unchanged with CLEAN.
 
 A beat takes the bypass when it is a data beat, it may be delivered in per-ID order, the output register is empty or
 transferring, no drain beat is staged or loading and no hold is active. A beat that cannot take the bypass waits in the
@@ -205,38 +212,50 @@ the protocol models required.
    mask). Its bank-word update waits further, until those reads have been decoded (decode mask).
 2. A data read of block X is sent only after every older write to X has had both commands accepted and, if that write
    hit, its word written into the bank. Each read records the older writes to its block at acceptance (block mask).
+   The partition reports each completed write-through word with a pulse on ``update_written``, in push order and
+   through the clamps.
 3. A leader's check read of line C is sent only after every older write to a block of C has had its check command
    accepted (line mask). A read miss merges with the active leader of C only while the leader's check read has not
    returned and no write to C has been accepted since the leader's read was accepted. Each leader keeps a
-   ``write_seen`` flag for this. A fill whose leader has ``write_seen`` set is not installed, although its words are
-   still delivered to the waiting entries.
+   ``write_seen`` flag for this, set when a write to C is dispatched. Since requests are dispatched in acceptance
+   order, a read still in the lookup pipeline when the write is accepted becomes a leader first and sees the write. A
+   fill whose leader has ``write_seen`` set is not installed, although its words are still delivered to the waiting
+   entries. Nor is a fill sent while a write to C is in the compare or result stage or the park register, since such
+   a write may have looked up before the fill unit took the line and has not yet set ``write_seen``.
 4. A line is pinned from the lookup of a read hit until that read has been decoded, and from the lookup of a write
    hit until its word is in the bank write queue. The victim choice sees the sequencer's pins and the hits still in the
    partition's lookup pipeline, and never takes a pinned way.
 5. Return-path bank reads always win. Fill lines and write-through words wait in one in-order bank write queue of 4
-   entries, whose head is written in a cycle in which none of its banks is read.
+   entries. Each bank of the queue head is written in any cycle in which the return path does not read that bank.
 
 A write's word is never merged into an outstanding fill. Instead, the fill unit aborts an install whose line is
 matched by a write lookup, and a fill that may be older than a write is not installed at all. The fill
 unit's steps and the port-level outcome of every rule are given in the interface specification.
 
-These rules and the recall window are model-checked in Murphi (``make model``) before the sequencer and reorder buffer
-RTL is written. The design review lists what the models found.
+These rules and the recall window are model-checked in Murphi (``make model``), and
+``make -C model model-counterexamples`` shows each earlier form of a rule failing. The design review lists what the
+models found.
 
 Recall window
 =============
 
 The recall window follows the scheme of forwarding memory data ahead of its check and holding the pipeline when the
-check fails (*Architectures pour des circuits fiables de hautes performances*, section 2.5). Delivery state is restored
-from short per-cycle histories, as in section 4.2 of the same thesis.
+check fails (*Architectures pour des circuits fiables de hautes performances*, section 2.5). The per-cycle histories
+of section 4.2 of the same thesis restore a copy of the delivery state. That does not work here, because a slot can
+be freed and reused inside the window, so the rewind works from a log of loads instead.
 
-Detection is registered at the end of cycle 4. Registered copies of it, placed near their loads, hold the reorder
-buffer and the pending table for one cycle (cycle 5). This reaches about 300 flops. The reorder buffer keeps, for each
-of the last three cycles, the handle that was loaded into the output register. In the hold cycle it clears the sent
-state of the failing beat and of every beat loaded after it, cancels a staged drain beat, and marks the transfers after
-the failing beat and any beat still in the output register as recalled. Nothing is loaded into the output register at
-the end of the hold cycle. The corrected beat and the recalled beats then leave again from the macros, in per-ID order,
-with ``fe_rsp_resend`` set.
+Detection is registered at the end of cycle 4. Registered copies of it, placed near their loads, form the hold in
+cycle 5. This reaches about 300 flops. In the hold cycle nothing is loaded into the output register, and allocation and
+release of slots and pending entries stop for one cycle. Check-word captures, the return pipeline and writes into the
+reorder macros go on, because ``dp_rd`` has no ready. ``fe_req_ready`` is registered from the codec's cycle-4 output,
+so it is 0 in cycle 5 of every bypassed beat with a correctable error, which covers every hold.
+
+The reorder buffer logs the handle of each beat loaded into the output register in the last three cycles. In the hold
+cycle it copies the failing beat and the later loads from the log, then the cancelled staged and fetched drain beats,
+into a replay queue. It marks the transfers after the failing beat and any beat still in the output register as
+recalled. The replay queue resends its beats from the macros back to back, in their original order and before any
+other beat, and the bypass stays closed until all of them are issued. A beat that left before carries
+``fe_rsp_resend`` = 1.
 
 Only a beat that left raw through the bypass and has not been recalled can start a hold. A detection on any other beat
 only updates the counters and the last error address, because that beat is already being resent corrected. An
@@ -278,12 +297,31 @@ project's own, because the kit's models are empty or have other ports. Each macr
 Clock domains and resets
 ========================
 
-There are two reset domains. ``rst_n`` resets the ``clk`` domain and ``s_axil_aresetn`` the ``axi_clk`` domain. Each is
-asserted asynchronously and released through its own two-flop synchronizer, whose first stage clears asynchronously
-and whose second stage is an ordinary scan flop. The synchronized reset therefore asserts at the next clock edge and
-releases two edges after the input rises. All other registers use synchronous resets from the synchronized signals,
-because ASAP7 scan flops have no asynchronous reset. The ``axi_clk`` synchronizer takes ``s_axil_aresetn`` AND
-``rst_n``.
+The two reset inputs are asserted asynchronously and released through three two-flop synchronizers. In each, the
+first stage clears asynchronously and stays off the scan chains, and the second stage is an ordinary scan flop. The
+synchronized reset therefore asserts at the next clock edge and releases two edges after the input rises. All other
+registers use synchronous resets from the synchronized signals, because ASAP7 scan flops have no asynchronous reset.
+
+.. list-table:: Reset synchronizers
+   :header-rows: 1
+   :widths: 24 12 30 34
+
+   * - Instance
+     - Clock
+     - Input
+     - Resets
+   * - ``u_core_reset_sync``
+     - ``clk``
+     - ``rst_n``
+     - the ``clk`` domain
+   * - ``u_axi_reset_sync``
+     - ``axi_clk``
+     - ``s_axil_aresetn`` AND ``rst_n``
+     - the AXI4-Lite bus state
+   * - ``u_phase_reset_sync``
+     - ``axi_clk``
+     - ``rst_n``
+     - the ``s_axil_phase`` flop
 
 A reset of ``rst_n`` alone clears the whole ``clk`` domain. This includes the configuration registers, counters and
 last-error registers, which live in the ``clk`` domain, and every slot, pending entry and write entry. The partition
@@ -292,8 +330,8 @@ empties the cache, so no line outlives a lost bank write. The divider of ``axi_c
 ``axi_clk`` stops until the release. The AXI4-Lite bus state is then cleared as well, since its synchronizer also sees
 ``rst_n``.
 
-A reset of ``s_axil_aresetn`` alone clears only the AXI4-Lite bus state (handshakes, pending response, read data and
-``s_axil_phase``). Configuration, counters and traffic are not touched.
+A reset of ``s_axil_aresetn`` alone clears only the AXI4-Lite bus state (handshakes, pending response and read data).
+Configuration, counters and traffic are not touched, and ``s_axil_phase`` keeps toggling.
 
 No port accepts a transfer while the logic behind it is in reset. The interface specification gives what each reset
 looks like at the ports, including the required reset of the scheduler and data path together with ``rst_n``.
@@ -316,7 +354,7 @@ Power domains
 =============
 
 ``check_cache`` is the whole VDD_SW domain: its nine macros, the tags, the valid and LRU flops, the lookup pipeline,
-the fill unit and the bank write queue. Each of its 49 output bits passes a ``clamp`` on the always-on side, an AND
+the fill unit and the bank write queue. Each of its 50 output bits passes a ``clamp`` on the always-on side, an AND
 gate that forces 0. The clamp enable comes from ``power_control`` and is released while ``test_mode`` is 1. Signals
 into the partition need no isolation. The cache returns empty after power-up, and nothing is retained.
 
@@ -472,7 +510,7 @@ group, in the order of the logic it meets: on the west edge from north to south 
      - M5 5,625 (48 nm), M7 4,218 (64 nm)
      - 1.5% of tracks
    * - Partition, south
-     - 468
+     - 469
      - 199.6 um
      - M5 4,158 (48 nm)
      - 11% of tracks
@@ -508,8 +546,8 @@ partition's ``clk`` port under the name ``scan_clk``.
 
 ``s_axil_phase`` is a flop on ``axi_clk`` that toggles at every ``axi_clk`` rising edge, so its period is four ``clk``
 cycles. It changes right after each ``axi_clk`` rising edge, so the ``clk`` edges at which its value changes are the
-``axi_clk`` rising edges. The AXI4-Lite reset clears it to 0. It gives the divided clock's phase at the boundary, so
-that the SoC can run its AXI4-Lite master on ``clk`` in step with the block.
+``axi_clk`` rising edges. It gives the divided clock's phase at the boundary, so that the SoC can run its AXI4-Lite
+master on ``clk`` in step with the block. Only ``rst_n`` resets it.
 
 Paths between ``clk`` and ``axi_clk`` are synchronous and timed. A register write crosses from ``axi_clk`` to ``clk``
 as a strobe of one ``axi_clk`` cycle, which the ``clk`` side qualifies with the phase so that it acts on it once. Reads
@@ -669,9 +707,14 @@ VDD and 5 mW on VDD_SW (estimate), or about 84 mA and 44 mA at 0.7 V over 9 VDD 
 Sizing
 ======
 
-``PENDING_ENTRIES`` (a parameter of ``iecc``) sets the pending table: 32 planned, 16 to 48 accepted. A pending entry
-costs about 250 cells (estimate), so the range moves the total by about 4,000 cells either way. After the first
-synthesis it is set within the range to bring the placed total of both levels nearest 50,000 cells.
+``PENDING_ENTRIES`` (a parameter of ``iecc``) sets the pending table. The accepted range is 16 to 48, and the value
+is the one that brings the placed total of both levels nearest 50,000 cells. It is 16.
+
+The first synthesis of ``iecc`` (ORFS, slow corner) gave 69,380 cells at that size, 15,249 of them flip-flops. That is
+about half again the top-level estimate under `Outline and utilization`_, so the low end of the range is the nearest.
+The excess is mostly storage in the sequencer: the per-slot block addresses, the slot table and hit queue, the
+write-data FIFO and write entries, and the check words held in the pending entries. A pending entry costs about 800
+cells in the sequencer's synthesis.
 
 Sustained random-read throughput scales with it. A missing read holds its entry for two DRAM round trips plus decode,
 T cycles, so the rate is about 2 x ``PENDING_ENTRIES`` / T beats per cycle. The workload run records the figure.

@@ -228,8 +228,9 @@ module csr_axil (
 
   // Decode the register writes
   assign ctrl_write = byte_write[0] & (write_address == OFFSET_CTRL);
-  assign base_write[3:0] = byte_write & {4{write_address == OFFSET_CHECK_BASE_LO}};
-  assign base_write[4] = byte_write[0] & (write_address == OFFSET_CHECK_BASE_HI);
+  // Ignore base writes while ECC is on, since the mapping of requests in flight depends on it
+  assign base_write[3:0] = byte_write & {4{(write_address == OFFSET_CHECK_BASE_LO) & ~ecc_enable}};
+  assign base_write[4] = byte_write[0] & (write_address == OFFSET_CHECK_BASE_HI) & ~ecc_enable;
   assign corrected_clear = any_byte_write & (write_address == OFFSET_CORRECTED_COUNT);
   assign uncorrected_clear = any_byte_write & (write_address == OFFSET_UNCORRECTED_COUNT);
   assign info_clear = any_byte_write & (write_address == OFFSET_LAST_ERROR_INFO);

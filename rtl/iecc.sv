@@ -113,6 +113,7 @@ module iecc #(
   logic axi_reset_n_async;
   logic axi_reset_n;
   logic axi_reset;
+  logic phase_reset_n;
 
   // configuration and power
   logic        ecc_enable;
@@ -221,6 +222,7 @@ module iecc #(
   logic         retire_valid;
   logic [5:0]   retire_slot;
   logic         hold;
+  logic         hold_next;
 
   // error events
   logic         error_valid;
@@ -275,9 +277,18 @@ module iecc #(
 
   assign axi_reset = ~axi_reset_n;
 
+  // Synchronize the core reset alone for the phase output.
+  // The phase keeps toggling through an AXI4-Lite reset, so that the master stays aligned.
+  synchronizer u_phase_reset_sync (
+    .clk(axi_clk),
+    .reset_n_async(rst_n),
+    .test_mode(test_mode),
+    .reset_n_sync(phase_reset_n)
+  );
+
   // Toggle the phase output at every axi_clk rising edge
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
+    if (!phase_reset_n) begin
       axi_phase <= 1'b0;
     end else begin
       axi_phase <= ~axi_phase;
@@ -358,9 +369,7 @@ module iecc #(
     .lookups_allowed_for_writes(lookups_allowed_for_writes),
     .check_base(check_base),
     .hold(hold),
-    .detect_valid(detect_valid),
-    .detect_correctable(detect_correctable),
-    .detect_bypassed(detect_sideband[8]),
+    .hold_next(hold_next),
     .fe_req_valid(fe_req_valid),
     .fe_req_ready(fe_req_ready),
     .fe_req_write(fe_req_write),
@@ -542,6 +551,7 @@ module iecc #(
     .retire_valid(retire_valid),
     .retire_slot(retire_slot),
     .hold(hold),
+    .hold_next(hold_next),
     .fe_rsp_valid(fe_rsp_valid),
     .fe_rsp_ready(fe_rsp_ready),
     .fe_rsp_id(fe_rsp_id),

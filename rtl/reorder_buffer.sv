@@ -42,6 +42,7 @@ module reorder_buffer (
   output logic         retire_valid,
   output logic [5:0]   retire_slot,
   output logic         hold,
+  output logic         hold_next,
 
   // read responses and status
   output logic         fe_rsp_valid,
@@ -179,6 +180,7 @@ module reorder_buffer (
   end
 
   assign hold = hold_sequencer;
+  assign hold_next = hold_load;
 
   // Slot table
   assign decode_poison = ~decode_sideband[7] & |decode_uncorrectable;

@@ -16,11 +16,9 @@ module request_mapper
   input  logic         lookups_allowed_for_writes,
   input  logic [39:6]  check_base,
 
-  // hold, and the codec's early detection that can raise it
+  // hold, and the reorder buffer's decision to hold in the next cycle
   input  logic         hold,
-  input  logic         detect_valid,
-  input  logic         detect_correctable,
-  input  logic         detect_bypassed,
+  input  logic         hold_next,
 
   // front-end requests
   input  logic         fe_req_valid,
@@ -314,8 +312,8 @@ module request_mapper
   assign beat_room = (beat_base > 1) | ((beat_base != 0) & ~data_handshake);
   assign beat_owed = write_handshake | (beats_expected > 1) | ((beats_expected == 1) & ~data_handshake);
 
-  // Drop ready in every cycle that can be a hold. The codec's correctable detection one cycle ahead covers every hold.
-  assign hold_coming = detect_valid & detect_correctable & detect_bypassed;
+  // Drop ready in the hold cycle
+  assign hold_coming = hold_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -7,10 +7,9 @@ module synchronizer (
 );
 
   logic first_n;
-  logic second;
+  logic synchronized_n;
 
-  // Clear the first stage asynchronously, then load a 1
-  // Its QN output is the inverted stage value, so a 1 here means reset is still held.
+  // Clear the first stage in reset, then load a 1
   DFFASRHQNx1_ASAP7_75t_L first_stage (
     .CLK(clk),
     .D(1'b1),
@@ -19,14 +18,20 @@ module synchronizer (
     .QN(first_n)
   );
 
-  // Retime the first stage
-  always_ff @(posedge clk) begin
-    second <= ~first_n;
-  end
+  // Preset the second stage in reset, so that its QN holds the output low at once.
+  // It samples the first stage's QN, so its own QN follows the first stage's Q one cycle later.
+  // ASAP7 has no scan flop with an asynchronous set or reset, so both stages stay off the chains.
+  DFFASRHQNx1_ASAP7_75t_L second_stage (
+    .CLK(clk),
+    .D(first_n),
+    .RESETN(1'b1),
+    .SETN(reset_n_async),
+    .QN(synchronized_n)
+  );
 
   // Release the reset in test mode
   OR2x2_ASAP7_75t_L test_release (
-    .A(second),
+    .A(synchronized_n),
     .B(test_mode),
     .Y(reset_n_sync)
   );

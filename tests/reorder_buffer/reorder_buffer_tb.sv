@@ -37,6 +37,7 @@ module reorder_buffer_tb;
   logic         retire_valid;
   logic [5:0]   retire_slot;
   logic         hold;
+  logic         hold_next;
   logic         fe_rsp_valid;
   logic         fe_rsp_ready;
   logic [7:0]   fe_rsp_id;

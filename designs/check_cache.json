@@ -1,0 +1,90 @@
+{
+  "top": "check_cache",
+  "files": [
+    "rtl/iecc_pkg.sv",
+    "rtl/cache_state.sv",
+    "rtl/cache_lookup.sv",
+    "rtl/cache_fill_unit.sv",
+    "rtl/cache_write_queue.sv",
+    "rtl/check_cache.sv",
+    "rtl/sram_bank.sv",
+    "rtl/sram_tag.sv",
+    "rtl/clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "reset",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "iecc_tb",
+    "files": [
+      "rtl/secded_pkg.sv",
+      "rtl/check_sequencer.sv",
+      "rtl/clamp.sv",
+      "rtl/clock_divider.sv",
+      "rtl/clock_mux.sv",
+      "rtl/csr_axil.sv",
+      "rtl/ecc_codec.sv",
+      "rtl/hit_queue.sv",
+      "rtl/iecc.sv",
+      "rtl/pending_arbiter.sv",
+      "rtl/pending_table.sv",
+      "rtl/power_control.sv",
+      "rtl/priority_encoder.sv",
+      "rtl/read_arbiter.sv",
+      "rtl/reorder_buffer.sv",
+      "rtl/reorder_drain.sv",
+      "rtl/reorder_output.sv",
+      "rtl/reorder_slots.sv",
+      "rtl/request_mapper.sv",
+      "rtl/secded_decoder.sv",
+      "rtl/secded_encoder.sv",
+      "rtl/slot_table.sv",
+      "rtl/sram_reorder.sv",
+      "rtl/synchronizer.sv",
+      "rtl/write_beat_fifo.sv",
+      "rtl/write_queue.sv",
+      "tb/iecc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/hsiao_vectors.hex"
+    ],
+    "instance": "dut.u_check_cache",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/iecc_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/check_cache/config.mk",
+    "sdc": [
+      "constraints/check_cache_func_on.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Architectures for Reliable High-Performance Circuits"
+    ]
+  }
+}
