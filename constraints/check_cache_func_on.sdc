@@ -71,7 +71,3 @@ set_input_delay {*}$core -max 500 [get_ports {reset invalidate}]
 set_input_delay {*}$core -min 0 [get_ports {reset invalidate}]
 set_output_delay {*}$core -max 500 [get_ports idle]
 set_output_delay {*}$core -min 0 [get_ports idle]
-
-# Scan data carries nothing in functional mode, where the chains hold still.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]

@@ -61,7 +61,18 @@
     ],
     "instance": "dut.u_check_cache",
     "plusargs": [
-      "+test=workload"
+      "+test=stream",
+      "+test=latency",
+      "+test=errors",
+      "+test=workload",
+      "+test=hazards",
+      "+test=resets",
+      "+test=power",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

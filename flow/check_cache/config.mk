@@ -1,0 +1,62 @@
+# Check-line cache partition
+
+export PLATFORM = asap7
+export DESIGN_NAME = check_cache
+export DESIGN_NICKNAME = check_cache
+LEVEL_DIR = $(PROJECT_ROOT)/flow/check_cache
+
+# Sources and constraints
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/check_cache_flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Memories
+MACROS = fakeram_256x64 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Synthesis at the slow corner
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Timing corners for repair, and the typical one for the partition's power view; the memories have one view,
+# used at all of them
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Session setup, floorplan and grid. The setup runs again after global placement, whose port buffers would
+# otherwise keep open supply pins in the database that CI checks.
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/setup.tcl
+export CORE_UTILIZATION = 40
+export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
+export PWR_NETS_VOLTAGES = VDD_SW 0.63
+
+# Signals stay at M5 and below, under the M6 supply straps
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# Placement
+export PLACE_DENSITY = 0.62
+
+# Scan: the partition has no synchronizer, so every flop goes on a chain
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_EXCLUDE ?=
+
+# Clock tree and timing repair after it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Skip the metrics reports, which cost about half a minute a stage
+export SKIP_REPORT_METRICS = 1

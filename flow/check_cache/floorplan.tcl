@@ -1,0 +1,65 @@
+# Check-line cache floorplan
+
+source $::env(PROJECT_ROOT)/flow/lib/floorplan.tcl
+source $::env(PROJECT_ROOT)/flow/lib/scan.tcl
+set block [ord::get_db_block]
+
+# Find the memories
+set banks [macro_instances fakeram_256x64]
+set tag [macro_instances fakeram7_128x64]
+if {[llength $banks] != 8 || [llength $tag] != 1} {
+  error "floorplan: expected 8 banks and 1 tag macro, found [llength $banks] and [llength $tag]"
+}
+lassign [macro_size [lindex $banks 0]] bank_width bank_height
+lassign [macro_size $tag] tag_width tag_height
+
+# Size the strip
+# Each pair of banks faces a channel that holds its local logic. The tag macro faces one of its own at the west
+# end, and the word mux and the write queue run in a band along the south edge, where the pins are.
+set margin 1.08
+set channel 6.48
+set pair_gap 2.16
+set row_height 0.27
+set site_width 0.054
+set density 0.55
+set strip_width [expr {$tag_width + $channel + 4 * (2 * $bank_width + $channel) + 3 * $pair_gap}]
+set cell_area [standard_cell_area]
+set channel_area [expr {5 * $channel * $bank_height + $tag_width * ($bank_height - $tag_height)}]
+set band_height [expr {max(6.0, ($cell_area / $density - $channel_area) / $strip_width)}]
+set band_height [expr {ceil($band_height / $row_height) * $row_height}]
+set die_width [expr {ceil((2 * $margin + $strip_width) / $site_width) * $site_width}]
+set die_height [expr {ceil((2 * $margin + $band_height + $row_height + $bank_height) / $row_height) * $row_height}]
+puts [format "Check-line cache outline: %.2f x %.2f um, south band %.2f um, standard cells %.0f um2" \
+  $die_width $die_height $band_height $cell_area]
+
+# Draw the outline
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# Place the tag macro at the west end, pins facing east
+set macro_y [expr {$die_height - $margin - $row_height - $bank_height}]
+set x $margin
+place_macro -macro_name [$tag getName] -location [list $x $macro_y] -orientation MY
+set x [expr {$x + $tag_width + $channel}]
+
+# Place the banks in four mirrored pairs, pins facing the channel inside each pair
+foreach {west east} [lmap bank $banks {$bank getName}] {
+  place_macro -macro_name $west -location [list $x $macro_y] -orientation MY
+  set x [expr {$x + $bank_width + $channel}]
+  place_macro -macro_name $east -location [list $x $macro_y] -orientation R0
+  set x [expr {$x + $bank_width + $pair_gap}]
+}
+
+# Place the pins on the south edge, west to east in the order of the units above them
+place_pin_groups bottom $margin [expr {$die_width - $margin}] M5 {
+  lookup {lookup_valid lookup_write lookup_set* lookup_tag* lookup_block result_*}
+  control {clk reset invalidate idle pin_query_* scan_*}
+  fill {fill_*}
+  update {update_*}
+  bank {bank_read_* bank_check*}
+}
+
+# Replace the flops by scan flops
+swap_scan_flops $::env(SCAN_ENABLE_PORT) $::env(SCAN_EXCLUDE)

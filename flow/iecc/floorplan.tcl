@@ -1,0 +1,109 @@
+# Top level floorplan
+
+source $::env(PROJECT_ROOT)/flow/lib/floorplan.tcl
+source $::env(PROJECT_ROOT)/flow/lib/scan.tcl
+set block [ord::get_db_block]
+
+# Find the partition and the reorder buffer's register files
+set partition [macro_instances check_cache]
+set reorder [macro_instances fakeregfile_128x64]
+if {[llength $partition] != 1 || [llength $reorder] != 4} {
+  error "floorplan: expected the partition and 4 register files, found [llength $partition] and [llength $reorder]"
+}
+lassign [macro_size $partition] partition_width partition_height
+lassign [macro_size [lindex $reorder 0]] reorder_width reorder_height
+
+# Read the standard cell area from the synthesis report
+set report [open $::env(REPORTS_DIR)/synth_stat.txt]
+set cell_area 0.0
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^\s*\d+\s+([0-9.eE+]+)\s+\S+_ASAP7_75t_\S+\s*$} $line -> area]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+close $report
+if {$cell_area == 0.0} {
+  error "floorplan: no standard cell area in $::env(REPORTS_DIR)/synth_stat.txt"
+}
+
+# Size the core for 54% starting utilization, with the partition counted at its outline, twice as wide as tall
+set utilization 0.54
+set row_height 0.27
+set site_width 0.054
+set margin 1.08
+set used_area [expr {$cell_area + 4 * $reorder_width * $reorder_height + $partition_width * $partition_height}]
+set core_height [expr {sqrt($used_area / $utilization / 2)}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width [expr {round(2 * $core_height / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "Top level: standard cells %.0f um2, register files %.0f um2, partition %.0f um2" \
+  $cell_area [expr {4 * $reorder_width * $reorder_height}] [expr {$partition_width * $partition_height}]]
+puts [format "Top level: core W = %.3f um, H = %.3f um, utilization %.1f%%; die %.3f x %.3f um" \
+  $core_width $core_height [expr {100 * $used_area / ($core_width * $core_height)}] $die_width $die_height]
+
+# Draw the outline
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# Reserve the process monitor's keep-out: no cells, and no wires on M1 to M4
+set keepout_size 15.0
+set keepout_x [expr {round(1000 * (0.75 * $die_width - $keepout_size / 2)) / 1000.0}]
+set keepout_y [expr {round(1000 * (0.5 * $die_height - $keepout_size / 2)) / 1000.0}]
+set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
+create_blockage -region $keepout
+foreach layer {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    {*}[lmap value $keepout {ord::microns_to_dbu $value}]
+}
+puts [format "Keep-out: %.2f %.2f %.2f %.2f um" {*}$keepout]
+
+# Place the partition against the north edge between the west and east bands, pins facing south
+set west_band [expr {0.12 * $die_width}]
+set east_band [expr {0.85 * $die_width}]
+set partition_x [expr {$west_band + ($east_band - $west_band - $partition_width) / 2}]
+set partition_y [expr {$die_height - $margin - $partition_height}]
+set halo 2.16
+if {$partition_y - $halo < [lindex $keepout 3]} {
+  error [format "floorplan: the partition's lower edge at %.2f um does not clear the keep-out (%.2f um) by %.2f um" \
+    $partition_y [lindex $keepout 3] $halo]
+}
+place_macro -macro_name [$partition getName] -location [list $partition_x $partition_y] -orientation R0
+puts [format "Partition at %.2f %.2f um, %.2f x %.2f um" $partition_x $partition_y $partition_width $partition_height]
+
+# Place the register files in two mirrored pairs in the south half, pins facing the channel inside each pair
+set channel 8.1
+set reorder_y [expr {max(15.0, (0.5 * $die_height - $reorder_height) / 2)}]
+foreach center {0.38 0.58} {west east} $reorder {
+  set x [expr {$center * $die_width - $reorder_width - $channel / 2}]
+  place_macro -macro_name [$west getName] -location [list $x $reorder_y] -orientation MY
+  set x [expr {$x + $reorder_width + $channel}]
+  place_macro -macro_name [$east getName] -location [list $x $reorder_y] -orientation R0
+}
+
+# Place the pins: front end on the west, scheduler and data path on the east, registers, power control,
+# test, clock and reset on the south
+place_pin_groups left $margin [expr {$die_height - $margin}] {M4 M6} {
+  response {fe_rsp_*}
+  status {fe_sts_*}
+  write_response {fe_wrsp_*}
+  request {fe_req_*}
+  write_data {fe_wd_*}
+}
+place_pin_groups right $margin [expr {$die_height - $margin}] {M4 M6} {
+  read_return {dp_rd_*}
+  read_command {sch_rd_*}
+  write_command {sch_wr_*}
+  write_data {dp_wd_*}
+}
+place_pin_groups bottom [expr {0.2 * $die_width}] [expr {0.8 * $die_width}] {M5 M7} {
+  registers {s_axil_*}
+  power {pwr_*}
+  clock {rst_n clk}
+  test {test_mode scan_*}
+}
+
+# Replace the flops by scan flops
+swap_scan_flops $::env(SCAN_ENABLE_PORT) $::env(SCAN_EXCLUDE)

@@ -1,0 +1,13 @@
+# Layout picture of a placed database
+
+set database $::env(CHECK_DATABASE)
+if {![file exists $database]} {
+  error "save_layout_image: $database is missing"
+}
+read_db $database
+
+# Write the DEF beside the other reports and draw it with KLayout
+set stem $::env(REPORTS_DIR)/[file rootname [file tail $database]]
+write_def $stem.def
+set lefs [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
+puts [exec $::env(PYTHON_EXE) [file dirname [info script]]/layout_image.py $stem.def $stem.png 2400 {*}$lefs]
