@@ -6,7 +6,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 4
 LEVELS := check_cache iecc
 
 .PHONY: help lint units bench model ci ci-signoff ci-early signoff signoff-levels views clean-signoff
@@ -22,7 +22,7 @@ help:
 # Lint the RTL
 lint:
 	@echo "[lint] verilator"
-	@verilator --lint-only -Wall -Wno-fatal --top-module iecc tests/lint.vlt \
+	@verilator --lint-only -Wall -Wno-fatal --top-module iecc \
 	  $$(python3 -c "import json; print(' '.join(json.load(open('designs/iecc.json'))['files']))") tb/models/*.v
 
 # Run the unit testbenches
@@ -57,5 +57,7 @@ ci-early: ci-flow
 	@$(SIGNOFF) run signoff/iecc.toml -j $(SIGNOFF_CORES) \
 	  --early $(call results,iecc)/3_3_place_gp.odb --out build/signoff/early-iecc
 
-ci: ci-signoff ci-flow ci-early
+# Run the source checks beside the flow, which takes most of the time
+ci:
+	$(MAKE) --no-print-directory -j2 ci-signoff ci-early
 	@echo "[ci] all checks passed"

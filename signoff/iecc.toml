@@ -1,7 +1,26 @@
-include = "signoff/iecc.limits.toml"
+include = ["signoff/iecc.limits.toml", "flow/iecc/bumps.toml"]
 design = "designs/iecc.json"
 patience = 4
 
+[files]
+synth = "build/iecc/results/asap7/iecc/base/1_2_yosys.v"
+odb = "build/iecc/results/asap7/iecc/base/6_final.odb"
+gds = "build/iecc/results/asap7/iecc/base/6_final.gds"
+
+# Modes: func_on is the main one
+[[mode]]
+name = "func_on"
+sdc = ["constraints/iecc_func_on.sdc"]
+
+[[mode]]
+name = "func_off"
+sdc = ["constraints/iecc_func_off.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/iecc_scan_shift.sdc"]
+
+# Memories with the project's own simulation models
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
@@ -13,3 +32,24 @@ model = ["tb/models/fakeram7_128x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+
+# The hardened check-line cache partition
+[[macro]]
+name = "check_cache"
+lef = "build/check_cache/results/asap7/check_cache/base/check_cache.lef"
+gds = "build/check_cache/results/asap7/check_cache/base/6_final.gds"
+lib = { typical = "build/check_cache/results/asap7/check_cache/base/check_cache_typ.lib", slow = "build/check_cache/results/asap7/check_cache/base/check_cache_slow.lib", fast = "build/check_cache/results/asap7/check_cache/base/check_cache_fast.lib" }
+
+# Scan is added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched by the flow"
+
+# Asynchronous resets, each released through its own synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func_on", "func_off"]
+reason = "board resets, asserted asynchronously and released through two-flop synchronizers"
