@@ -99,6 +99,23 @@ place-iecc: global-place-iecc
 	$(call run_stage,iecc,place,$(call stamp,iecc,global_place) $(call level_files,iecc), \
 	  $(DETAIL_PLACE_STEPS),$(call results,iecc)/3_place.odb)
 
+# Repair setup and hold on the placed database, which the stock placement leaves to the clock-tree stage
+repair-place-check_cache: place-check_cache
+	$(call run_stage,check_cache,repair_place,$(call stamp,check_cache,place) $(call level_files,check_cache), \
+	  do-3_6_place_repair_timing,$(call results,check_cache)/3_6_place_repair_timing.odb)
+
+repair-place-iecc: place-iecc
+	$(call run_stage,iecc,repair_place,$(call stamp,iecc,place) $(call level_files,iecc), \
+	  do-3_6_place_repair_timing,$(call results,iecc)/3_6_place_repair_timing.odb)
+
+# Timing summary of a stage, with a mode's constraints
+TIMING_STAGE ?= 3_6_place_repair_timing
+TIMING_MODE ?= func_on
+
+timing-%:
+	$(call flow_run,$*,scripts/report_timing.tcl,timing_$(TIMING_STAGE)_$(TIMING_MODE),$(call results,$*)/$(TIMING_STAGE).odb) \
+	  CHECK_SDC=$(PROJECT_ROOT)/constraints/$*_$(TIMING_MODE).sdc
+
 # Checks of the placed design against the floorplan, scan and constraint targets
 flow_run = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) $(ORFS_SETTINGS) \

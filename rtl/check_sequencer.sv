@@ -23,7 +23,7 @@ module check_sequencer
   input  logic         request_ecc_off,
   input  logic         request_lookup,
   input  logic         compare_write,
-  input  logic [39:9]  compare_line,
+  input  logic [39:6]  compare_block,
   input  logic         lookups_idle,
 
   // lookup results
@@ -51,10 +51,12 @@ module check_sequencer
   input  logic         retire_valid,
   input  logic [5:0]   retire_slot,
   input  logic         hold,
-  input  logic         rd1_valid,
-  input  logic [6:0]   rd1_tag,
-  input  logic         rd1_beat,
   input  logic [255:0] rd1_data,
+
+  // data-path read returns, cycle 0
+  input  logic         dp_rd_valid,
+  input  logic [6:0]   dp_rd_tag,
+  input  logic         dp_rd_beat,
 
   // codec
   output logic [31:0]  check_bits,
@@ -65,7 +67,6 @@ module check_sequencer
 
   // partition
   input  logic         pin_query_valid,
-  input  logic [6:0]   pin_query_set,
   output logic [1:0]   pin_query_ways,
   input  logic         fill_ready,
   output logic         fill_valid,
@@ -139,6 +140,9 @@ module check_sequencer
   dispatch_t                park;
   logic                     park_load;
   logic                     park_clock;
+  logic                     park_valid_next;
+  logic [39:6]              query_block;
+  logic [39:6]              query_block_next;
   logic                     source_valid;
   dispatch_t                source;
   logic                     dispatch;
@@ -171,7 +175,10 @@ module check_sequencer
   logic                     return_hit;
   logic [7:0]               return_row;
   logic [2:0]               return_lane;
-  logic [INDEX_WIDTH-1:0]   return_pending;
+  logic                     bank_clock;
+  logic                     read_valid;
+  logic [5:0]               read_slot;
+  logic [INDEX_WIDTH-1:0]   read_pending;
   logic                     stage_valid;
   logic                     stage_hit;
   logic                     stage_beat;
@@ -183,7 +190,15 @@ module check_sequencer
   logic                     decode_beat;
   logic                     decode_ecc_off;
   logic                     error_found;
+  logic                     event_valid;
+  logic                     event_uncorrectable;
+  logic [3:0]               event_word_mask;
+  logic [5:0]               event_slot;
+  logic                     event_beat;
+  logic                     event_clock;
   logic                     error_clock;
+  logic                     fill_start;
+  logic [6:0]               pin_set;
   logic [1:0]               slot_pin_ways;
   logic [1:0]               write_pin_ways;
   logic [1:0]               park_pin_ways;
@@ -219,11 +234,13 @@ module check_sequencer
   // The mapper issues no lookup in the hold cycle, so the park register empties two cycles later.
   assign park_load = request_valid & (hold | park_valid);
 
+  assign park_valid_next = park_load | (park_valid & hold);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       park_valid <= 1'b0;
     end else begin
-      park_valid <= park_load | (park_valid & hold);
+      park_valid <= park_valid_next;
     end
   end
 
@@ -236,6 +253,14 @@ module check_sequencer
 
   always_ff @(posedge park_clock) begin
     park <= incoming;
+  end
+
+  // Select the next cycle's block for the searches a cycle early, so that the park select stays off the compares.
+  // Without the park the mapper's compare stage moves to its result stage unconditionally.
+  assign query_block_next = park_valid_next ? (park_load ? request_block : park.block) : compare_block;
+
+  always_ff @(posedge clk) begin
+    query_block <= query_block_next;
   end
 
   // Dispatch one request per cycle in order, none in the hold cycle
@@ -287,7 +312,7 @@ module check_sequencer
     .allocate_pending    (free_entry),
     .allocate_refused    (source.refused),
     .allocate_write_mask (query_block_mask),
-    .query_block         (source.block),
+    .query_block         (query_block),
     .query_accept_mask   (query_accept_mask),
     .query_decode_mask   (query_decode_mask),
     .accepted_slots      (accepted_slots),
@@ -298,13 +323,14 @@ module check_sequencer
     .accept_slot         (accept_slot),
     .address_slot        (address_slot),
     .address_block       (address_block),
-    .return_slot         (rd1_tag[5:0]),
-    .return_beat         (rd1_beat),
+    .return_slot         (dp_rd_tag[5:0]),
+    .return_beat         (dp_rd_beat),
     .return_outstanding  (return_outstanding),
     .return_hit          (return_hit),
     .return_row          (return_row),
     .return_lane         (return_lane),
-    .return_pending      (return_pending),
+    .read_slot           (read_slot),
+    .read_pending        (read_pending),
     .decode_valid        (decode_valid),
     .decode_slot         (decode_slot),
     .decode_beat         (decode_beat),
@@ -312,7 +338,7 @@ module check_sequencer
     .release_first_slot  (retire_parked_slot),
     .release_second      (release_second),
     .release_second_slot (retire_slot),
-    .pin_set             (pin_query_set),
+    .pin_set             (pin_set),
     .pin_ways            (slot_pin_ways),
     .pins_held           (pins_held)
   );
@@ -325,7 +351,7 @@ module check_sequencer
     .reset               (reset),
     .scan_en             (scan_en),
     .free_entry          (free_entry),
-    .dispatch_line       (source.block[39:9]),
+    .dispatch_line       (query_block[39:9]),
     .allocate            (dispatch_read & uses_pending),
     .allocate_lane       (source.block[8:6]),
     .allocate_slot       (free_slot),
@@ -334,13 +360,13 @@ module check_sequencer
     .write_dispatch      (dispatch_write & ~source.refused),
     .writes_line_done    (writes_line_done),
     .writes_block_done   (writes_block_done),
-    .return_valid        (rd1_valid & rd1_tag[6]),
-    .return_leader       (rd1_tag[5:0]),
-    .return_beat         (rd1_beat),
+    .return_valid        (dp_rd_valid & dp_rd_tag[6]),
+    .return_leader       (dp_rd_tag[5:0]),
+    .return_beat         (dp_rd_beat),
     .return_data         (rd1_data),
     .cache_usable        (cache_usable),
     .inflight_write      ({compare_write, request_valid & request_write & ~request_refused, park_valid & park.write & ~park.refused}),
-    .inflight_line       ({compare_line, request_block[39:9], park.block[39:9]}),
+    .inflight_line       ({compare_block[39:9], request_block[39:9], park.block[39:9]}),
     .fill_ready          (fill_ready),
     .fill_valid          (fill_valid),
     .fill_beat           (fill_beat),
@@ -382,7 +408,7 @@ module check_sequencer
     .dispatch_way         (source.way),
     .dispatch_accept_mask (query_accept_mask),
     .dispatch_decode_mask (query_decode_mask),
-    .query_block          (source.block),
+    .query_block          (query_block),
     .query_block_mask     (query_block_mask),
     .query_line_mask      (query_line_mask),
     .writes_block_done    (writes_block_done),
@@ -413,7 +439,7 @@ module check_sequencer
     .update_lane          (update_lane),
     .update_word          (update_word),
     .update_written       (update_written),
-    .pin_set              (pin_query_set),
+    .pin_set              (pin_set),
     .pin_ways             (write_pin_ways),
     .updates_pending      (updates_pending),
     .write_released       (write_freed),
@@ -454,7 +480,7 @@ module check_sequencer
     .check_grant   (check_grant),
     .address_slot  (pick_slot),
     .address_block (address_block),
-    .address_taken (error_found),
+    .address_taken (event_valid),
     .sch_rd_valid  (sch_rd_valid),
     .sch_rd_ready  (sch_rd_ready),
     .sch_rd_addr   (sch_rd_addr),
@@ -463,32 +489,53 @@ module check_sequencer
     .accept_slot   (accept_slot)
   );
 
-  // Read the bank word of a hit in cycle 1
-  assign data_return = rd1_valid & ~rd1_tag[6] & return_outstanding;
-  assign bank_read_valid = data_return & return_hit;
-  assign bank_read_lane = return_lane;
-  assign bank_read_row = return_row;
-  assign bank_read_beat = rd1_beat;
+  // Read the slot table in cycle 0 from the tag on the pins, so that the bank address leaves flops in cycle 1
+  assign data_return = dp_rd_valid & ~dp_rd_tag[6] & return_outstanding;
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+      bank_read_valid <= 1'b0;
+    end else begin
+      read_valid <= data_return;
+      bank_read_valid <= data_return & return_hit;
+    end
+  end
+
+  clock_gate bank_gate (
+    .clk         (clk),
+    .enable      (dp_rd_valid & ~dp_rd_tag[6]),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clock)
+  );
+
+  always_ff @(posedge bank_clock) begin
+    bank_read_lane <= return_lane;
+    bank_read_row <= return_row;
+    bank_read_beat <= dp_rd_beat;
+    read_slot <= dp_rd_tag[5:0];
+  end
+
+  // Carry the check source into cycle 2, with the pending entry of a miss read in cycle 1
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= 1'b0;
     end else begin
-      stage_valid <= data_return;
+      stage_valid <= read_valid;
     end
   end
 
   clock_gate stage_gate (
     .clk         (clk),
-    .enable      (data_return),
+    .enable      (read_valid),
     .test_enable (scan_en),
     .gated_clk   (stage_clock)
   );
 
   always_ff @(posedge stage_clock) begin
-    stage_hit <= return_hit;
-    stage_beat <= rd1_beat;
-    stage_pending <= return_pending;
+    stage_hit <= bank_read_valid;
+    stage_beat <= bank_read_beat;
+    stage_pending <= read_pending;
   end
 
   // Register the bank half for a hit or the pending word half for a miss at the end of cycle 2
@@ -503,11 +550,10 @@ module check_sequencer
     check_bits <= stage_hit ? bank_check : word_check;
   end
 
-  // Give the slot table's block read to a beat with an error for one cycle, and hold sch_rd that cycle.
-  // Sharing the read keeps a second 64-way selection of 34 bits out of the design.
-  assign address_slot = error_found ? decode_slot : pick_slot;
-
-  // Report errors one cycle after decode
+  // Register each error event, then give the slot table's block read to it for one cycle and hold sch_rd.
+  // Sharing the read keeps a second 64-way selection of 34 bits out of the design. The slot cannot be
+  // reallocated before the read: it is released no earlier than this decode, and the free-slot choice
+  // takes one more cycle.
   assign decode_slot = decode_sideband[6:1];
   assign decode_beat = decode_sideband[0];
   assign decode_ecc_off = decode_sideband[7];
@@ -515,28 +561,64 @@ module check_sequencer
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      event_valid <= 1'b0;
+    end else begin
+      event_valid <= error_found;
+    end
+  end
+
+  clock_gate event_gate (
+    .clk         (clk),
+    .enable      (error_found),
+    .test_enable (scan_en),
+    .gated_clk   (event_clock)
+  );
+
+  always_ff @(posedge event_clock) begin
+    event_uncorrectable <= decode_uncorrectable != 4'h0;
+    event_word_mask <= decode_correctable | decode_uncorrectable;
+    event_slot <= decode_slot;
+    event_beat <= decode_beat;
+  end
+
+  assign address_slot = event_valid ? event_slot : pick_slot;
+
+  // Report errors two cycles after decode
+  always_ff @(posedge clk) begin
+    if (reset) begin
       error_valid <= 1'b0;
     end else begin
-      error_valid <= error_found;
+      error_valid <= event_valid;
     end
   end
 
   clock_gate error_gate (
     .clk         (clk),
-    .enable      (error_found),
+    .enable      (event_valid),
     .test_enable (scan_en),
     .gated_clk   (error_clock)
   );
 
   always_ff @(posedge error_clock) begin
-    error_uncorrectable <= decode_uncorrectable != 4'h0;
-    error_address <= {address_block, decode_beat};
-    error_word_mask <= decode_correctable | decode_uncorrectable;
+    error_uncorrectable <= event_uncorrectable;
+    error_address <= {address_block, event_beat};
+    error_word_mask <= event_word_mask;
+  end
+
+  // Keep the set of the last fill sent.
+  // The fill unit takes beat 0 only while idle and queries pins only for the fill it took, so its query set
+  // always equals this register. Comparing against it keeps the clamped query off the 64-slot compare.
+  assign fill_start = fill_valid & ~fill_beat;
+
+  always_ff @(posedge clk) begin
+    if (fill_start) begin
+      pin_set <= fill_set;
+    end
   end
 
   // Answer pin queries one cycle later, covering dispatched hits and the parked one
-  assign park_pin_ways[0] = park_valid & park.hit & ~park.way & (park.block[15:9] == pin_query_set);
-  assign park_pin_ways[1] = park_valid & park.hit & park.way & (park.block[15:9] == pin_query_set);
+  assign park_pin_ways[0] = park_valid & park.hit & ~park.way & (park.block[15:9] == pin_set);
+  assign park_pin_ways[1] = park_valid & park.hit & park.way & (park.block[15:9] == pin_set);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -136,7 +136,6 @@ module iecc #(
   logic        cache_result_hit;
   logic        cache_result_way;
   logic        cache_pin_query_valid;
-  logic [6:0]  cache_pin_query_set;
   logic        cache_fill_ready;
   logic        cache_update_ready;
   logic        cache_update_written;
@@ -148,7 +147,6 @@ module iecc #(
   logic        result_hit;
   logic        result_way;
   logic        pin_query_valid;
-  logic [6:0]  pin_query_set;
   logic        fill_ready;
   logic        update_ready;
   logic        update_written;
@@ -187,7 +185,7 @@ module iecc #(
   logic         request_ecc_off;
   logic         request_lookup;
   logic         compare_write;
-  logic [39:9]  compare_line;
+  logic [39:6]  compare_block;
   logic         lookups_idle;
   logic [1:0]   slots_released;
   logic [1:0]   pending_released;
@@ -198,9 +196,6 @@ module iecc #(
   logic [31:0]  write_beat_check;
 
   // return path
-  logic         rd1_valid;
-  logic [6:0]   rd1_tag;
-  logic         rd1_beat;
   logic [255:0] rd1_data;
   logic         dec_valid;
   logic [255:0] dec_data;
@@ -388,7 +383,7 @@ module iecc #(
     .lookup_tag(lookup_tag),
     .lookup_block(lookup_block),
     .compare_write(compare_write),
-    .compare_line(compare_line),
+    .compare_block(compare_block),
     .request_valid(request_valid),
     .request_write(request_write),
     .request_block(request_block),
@@ -420,7 +415,7 @@ module iecc #(
     .request_ecc_off(request_ecc_off),
     .request_lookup(request_lookup),
     .compare_write(compare_write),
-    .compare_line(compare_line),
+    .compare_block(compare_block),
     .lookups_idle(lookups_idle),
     .result_valid(result_valid),
     .result_hit(result_hit),
@@ -440,17 +435,16 @@ module iecc #(
     .retire_valid(retire_valid),
     .retire_slot(retire_slot),
     .hold(hold),
-    .rd1_valid(rd1_valid),
-    .rd1_tag(rd1_tag),
-    .rd1_beat(rd1_beat),
     .rd1_data(rd1_data),
+    .dp_rd_valid(dp_rd_valid),
+    .dp_rd_tag(dp_rd_tag),
+    .dp_rd_beat(dp_rd_beat),
     .check_bits(check_bits),
     .decode_valid(decode_valid),
     .decode_correctable(decode_correctable),
     .decode_uncorrectable(decode_uncorrectable),
     .decode_sideband(decode_sideband),
     .pin_query_valid(pin_query_valid),
-    .pin_query_set(pin_query_set),
     .pin_query_ways(pin_query_ways),
     .fill_ready(fill_ready),
     .fill_valid(fill_valid),
@@ -528,9 +522,9 @@ module iecc #(
     .dp_rd_tag(dp_rd_tag),
     .dp_rd_beat(dp_rd_beat),
     .dp_rd_data(dp_rd_data),
-    .rd1_valid(rd1_valid),
-    .rd1_tag(rd1_tag),
-    .rd1_beat(rd1_beat),
+    .rd1_valid(),
+    .rd1_tag(),
+    .rd1_beat(),
     .rd1_data(rd1_data),
     .dec_valid(dec_valid),
     .dec_data(dec_data),
@@ -576,7 +570,7 @@ module iecc #(
     .result_hit(cache_result_hit),
     .result_way(cache_result_way),
     .pin_query_valid(cache_pin_query_valid),
-    .pin_query_set(cache_pin_query_set),
+    .pin_query_set(),
     .pin_query_ways(pin_query_ways),
     .fill_ready(cache_fill_ready),
     .fill_valid(fill_valid),
@@ -605,14 +599,14 @@ module iecc #(
 
   // Clamp the partition's control outputs on the always-on side
   clamp #(
-    .WIDTH(18)
+    .WIDTH(11)
   ) u_cache_clamp_control (
     .data_in({cache_lookup_block, cache_result_valid, cache_result_hit, cache_result_way,
-              cache_pin_query_valid, cache_pin_query_set, cache_fill_ready, cache_update_ready,
+              cache_pin_query_valid, cache_fill_ready, cache_update_ready,
               cache_update_written, cache_idle, cache_scan_out}),
     .pass(clamp_pass),
     .data_out({lookup_block, result_valid, result_hit, result_way,
-               pin_query_valid, pin_query_set, fill_ready, update_ready,
+               pin_query_valid, fill_ready, update_ready,
                update_written, idle, partition_scan_out})
   );
 

@@ -21,7 +21,7 @@ module pending_table #(
   input  logic [7:0]             writes_line_done,
   input  logic [7:0]             writes_block_done,
 
-  // check-line returns, cycle 1
+  // check-line returns, tag in cycle 0 and data in cycle 1
   input  logic                   return_valid,
   input  logic [5:0]             return_leader,
   input  logic                   return_beat,
@@ -81,12 +81,26 @@ module pending_table #(
   logic [ENTRIES-1:0]     load;
   logic [ENTRIES-1:0]     line_equal;
   logic [ENTRIES-1:0]     returning;
+  logic [ENTRIES-1:0]     stage_returning;
+  logic                   stage_accepted;
+  logic                   stage_seen;
+  logic                   stage_beat;
+  logic [INDEX_WIDTH-1:0] stage_leader;
+  logic [39:9]            stage_line;
+  logic                   stage_clock;
   logic [ENTRIES-1:0]     mergeable;
   logic                   merge;
   logic [INDEX_WIDTH-1:0] merge_index;
   logic [INDEX_WIDTH-1:0] returned_leader;
-  logic                   return_in_range;
+  logic [ENTRIES-1:0]     awaiting_first;
+  logic [ENTRIES-1:0]     awaiting_second;
+  logic                   return_open;
+  logic                   return_repeat;
+  logic                   return_seen;
+  logic [39:9]            return_line;
   logic                   return_accepted;
+  logic                   stage_fill_first;
+  logic                   stage_fill_second;
   logic [ENTRIES-1:0]     capture;
   logic [ENTRIES-1:0]     seen_now;
   logic [ENTRIES-1:0]     check_granted;
@@ -97,7 +111,6 @@ module pending_table #(
   logic [ENTRIES-1:0]     candidate;
   logic                   next_found;
   logic [INDEX_WIDTH-1:0] next_free;
-  logic [39:9]            fill_line;
   logic                   fill_conflict;
   logic                   fill_start;
   logic                   fill_second;
@@ -113,23 +126,63 @@ module pending_table #(
     end
   end
 
-  // Decode the check-line return
+  // Accept a check-line return in cycle 0 from the tag on the pins, selecting through a one-hot decode.
+  // The returned flags are set in cycle 1, so the beat in cycle 1 is checked here as well.
   assign returned_leader = return_leader[INDEX_WIDTH-1:0];
-  assign return_in_range = ({1'b0, return_leader} < 7'(ENTRIES));
-  assign return_accepted = return_valid & return_in_range & valid[returned_leader] & leader[returned_leader]
-                         & check_picked[returned_leader]
-                         & ~(return_beat ? returned_second[returned_leader] : returned_first[returned_leader]);
+  assign awaiting_first = valid & leader & check_picked & ~returned_first;
+  assign awaiting_second = valid & leader & check_picked & ~returned_second;
 
   always_comb begin
+    return_open = 1'b0;
+    return_seen = 1'b0;
+    return_line = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      returning[entry] = return_valid & (return_leader == 6'(entry));
-      capture[entry] = return_accepted & valid[entry] & ~word_valid[entry] & (leader_index[entry] == returned_leader)
-                     & (lane[entry][2] == return_beat);
+      returning[entry] = return_leader == 6'(entry);
+      return_open = return_open | (returning[entry] & (return_beat ? awaiting_second[entry] : awaiting_first[entry]));
+      return_seen = return_seen | (returning[entry] & (write_seen[entry] | seen_now[entry]));
+      return_line = return_line | ({31{returning[entry]}} & line[entry]);
+    end
+  end
+
+  assign return_repeat = stage_accepted & (stage_beat == return_beat) & (6'(stage_leader) == return_leader);
+  assign return_accepted = return_valid & return_open & ~return_repeat;
+
+  // Register the return, its line and its leader's write flag for cycle 1
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_returning <= '0;
+      stage_accepted <= 1'b0;
+    end else begin
+      stage_returning <= returning & {ENTRIES{return_valid}};
+      stage_accepted <= return_accepted;
+    end
+  end
+
+  clock_gate stage_gate (
+    .clk         (clk),
+    .enable      (return_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_beat <= return_beat;
+    stage_leader <= returned_leader;
+    stage_line <= return_line;
+    stage_seen <= return_seen;
+  end
+
+  // Capture the words of the entries waiting on the leader in cycle 1.
+  // The compare uses registered indices, so an entry that merged in cycle 0 still takes its word.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      capture[entry] = stage_accepted & valid[entry] & ~word_valid[entry] & (leader_index[entry] == stage_leader)
+                     & (lane[entry][2] == stage_beat);
     end
   end
 
   // Merge with a leader whose check read has not returned and that has seen no write to its line
-  assign mergeable = valid & leader & line_equal & ~returned_first & ~returned_second & ~returning & ~write_seen;
+  assign mergeable = valid & leader & line_equal & ~returned_first & ~returned_second & ~stage_returning & ~write_seen;
   assign merge = |mergeable;
 
   always_comb begin
@@ -168,8 +221,8 @@ module pending_table #(
       word_valid <= (word_valid | capture) & ~load;
       check_picked <= (check_picked | check_granted) & ~load;
       data_picked <= (data_picked | data_granted) & ~load;
-      returned_first <= (returned_first | (returning & {ENTRIES{return_accepted & ~return_beat}})) & ~load;
-      returned_second <= (returned_second | (returning & {ENTRIES{return_accepted & return_beat}})) & ~load;
+      returned_first <= (returned_first | (stage_returning & {ENTRIES{stage_accepted & ~stage_beat}})) & ~load;
+      returned_second <= (returned_second | (stage_returning & {ENTRIES{stage_accepted & stage_beat}})) & ~load;
       write_seen <= (write_seen | seen_now) & ~load;
     end
   end
@@ -263,12 +316,13 @@ module pending_table #(
 
   // Send the returned line as a fill when no write to it is pending or in the tag pipeline.
   // The partition aborts the install for write lookups from the compare stage on; the mapper's
-  // compare and result stages and the park register are checked here.
-  assign fill_line = line[returned_leader];
-  assign fill_conflict = |{inflight_write[0] & (inflight_line[0] == fill_line),
-                           inflight_write[1] & (inflight_line[1] == fill_line),
-                           inflight_write[2] & (inflight_line[2] == fill_line)};
-  assign fill_start = return_accepted & ~return_beat & cache_usable & ~write_seen[returned_leader] & ~fill_conflict & fill_ready;
+  // compare and result stages and the park register are checked here in cycle 1.
+  assign fill_conflict = |{inflight_write[0] & (inflight_line[0] == stage_line),
+                           inflight_write[1] & (inflight_line[1] == stage_line),
+                           inflight_write[2] & (inflight_line[2] == stage_line)};
+  assign stage_fill_first = stage_accepted & ~stage_beat & ~stage_seen & ~fill_conflict;
+  assign stage_fill_second = stage_accepted & stage_beat & (stage_leader == fill_leader);
+  assign fill_start = stage_fill_first & cache_usable & fill_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -280,14 +334,14 @@ module pending_table #(
 
   always_ff @(posedge clk) begin
     if (fill_start) begin
-      fill_leader <= returned_leader;
+      fill_leader <= stage_leader;
     end
   end
 
-  assign fill_valid = fill_start | (fill_second & return_accepted & return_beat & (returned_leader == fill_leader));
-  assign fill_beat = return_beat;
-  assign fill_set = fill_line[15:9];
-  assign fill_tag = fill_line[39:16];
+  assign fill_valid = fill_start | (fill_second & stage_fill_second);
+  assign fill_beat = stage_beat;
+  assign fill_set = stage_line[15:9];
+  assign fill_tag = stage_line[39:16];
   assign fill_data = return_data;
   assign fill_busy = fill_second;
 

@@ -45,9 +45,9 @@ module request_mapper
   output logic [23:0]  lookup_tag,
   input  logic         lookup_block,
 
-  // write in the compare stage, cycle L+1
+  // compare stage, cycle L+1
   output logic         compare_write,
-  output logic [39:9]  compare_line,
+  output logic [39:6]  compare_block,
 
   // requests handed to the sequencer, cycle L+2
   output logic         request_valid,
@@ -268,7 +268,7 @@ module request_mapper
   end
 
   assign compare_write = compare_valid & compare_stage.write & ~compare_stage.refused;
-  assign compare_line = compare_stage.block[39:9];
+  assign compare_block = compare_stage.block;
 
   // Hand the request to the sequencer
   assign request_valid = result_valid;

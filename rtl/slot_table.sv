@@ -35,14 +35,17 @@ module slot_table #(
   input  logic [5:0]             address_slot,
   output logic [39:6]            address_block,
 
-  // return path, cycle 1
+  // return path, cycle 0
   input  logic [5:0]             return_slot,
   input  logic                   return_beat,
   output logic                   return_outstanding,
   output logic                   return_hit,
   output logic [7:0]             return_row,
   output logic [2:0]             return_lane,
-  output logic [INDEX_WIDTH-1:0] return_pending,
+
+  // pending entry of a returning miss, cycle 1
+  input  logic [5:0]             read_slot,
+  output logic [INDEX_WIDTH-1:0] read_pending,
 
   // decode events, cycle 5
   input  logic                   decode_valid,
@@ -80,6 +83,10 @@ module slot_table #(
   logic [63:0]            match;
   logic [63:0]            pinned;
   logic [63:0]            pin_match;
+  logic [63:0]            outstanding_first;
+  logic [63:0]            outstanding_second;
+  logic [63:0]            return_select;
+  logic [13:0]            return_fields;
   logic [5:0]             next_free;
   logic                   next_found;
 
@@ -192,13 +199,30 @@ module slot_table #(
   // Read one block address per cycle
   assign address_block = block[address_slot];
 
-  // Read the slot of a returning beat
-  assign return_outstanding = valid[return_slot] & data_accepted[return_slot] & ~refused[return_slot]
-                            & ~(return_beat ? decoded_second[return_slot] : decoded_first[return_slot]);
-  assign return_hit = hit[return_slot];
-  assign return_row = {way[return_slot], block[return_slot][15:9]};
-  assign return_lane = block[return_slot][8:6];
-  assign return_pending = pending[return_slot];
+  // Read the slot of a returning beat in cycle 0.
+  // The result is registered for cycle 1, so a decode in cycle 0 counts as done. An allocation, a release or a
+  // data-read acceptance in cycle 0 cannot meet a beat that is used: allocation needs a free slot, release
+  // follows the decode of both beats, and the data path returns a beat only after its command was accepted.
+  assign outstanding_first = valid & data_accepted & ~refused & ~decoded_first & ~(decoded_now & {64{~decode_beat}});
+  assign outstanding_second = valid & data_accepted & ~refused & ~decoded_second & ~(decoded_now & {64{decode_beat}});
+
+  // Select through a one-hot decode, so that each tag bit drives 64 gates rather than every stored bit
+  always_comb begin
+    return_fields = '0;
+    for (int slot = 0; slot < 64; slot++) begin
+      return_select[slot] = return_slot == 6'(slot);
+      return_fields = return_fields | ({14{return_select[slot]}}
+                                     & {outstanding_second[slot], outstanding_first[slot], hit[slot], way[slot], block[slot][15:6]});
+    end
+  end
+
+  assign return_outstanding = return_beat ? return_fields[13] : return_fields[12];
+  assign return_hit = return_fields[11];
+  assign return_row = return_fields[10:3];
+  assign return_lane = return_fields[2:0];
+
+  // Read the pending entry of a miss in cycle 1
+  assign read_pending = pending[read_slot];
 
   // Pin read hits until both beats are decoded
   assign pinned = valid & hit & ~(decoded_first & decoded_second);

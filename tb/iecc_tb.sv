@@ -562,6 +562,9 @@ module iecc_tb;
   bit trace_data_beat [$];
   bit rsp_was_stalled;
   int last_progress;
+  bit port_watch;
+  int port_low_cycles [$];
+  int last_check_read_cycle;
 
   // Reset and power tracking
   bit ack_previous;
@@ -764,6 +767,8 @@ module iecc_tb;
     read_window_limit = 0;
     write_window_limit = 0;
     trace_on = 1'b0;
+    port_watch = 1'b0;
+    last_check_read_cycle = 0;
     last_progress = 0;
     reset_low_cycles = 0;
     ack_previous = 1'b0;
@@ -1234,11 +1239,12 @@ module iecc_tb;
     end
     else begin
       check_read_count++;
+      last_check_read_cycle = cycle;
       if (!check_reads_by_line.exists(addr))
         check_reads_by_line[addr] = 0;
       check_reads_by_line[addr]++;
       offset = addr - config_base[39:6];
-      if (!config_ecc || addr < config_base[39:6])
+      if (addr < config_base[39:6])
         fail($sformatf("check read of 0x%0h outside the check region", {addr, 6'd0}));
       else if (!line_reads.exists(offset[30:0]) || line_reads[offset[30:0]].size() == 0)
         fail($sformatf("check read of line 0x%0h with no read of that line waiting", {addr, 6'd0}));
@@ -1707,6 +1713,9 @@ module iecc_tb;
       fail("pwr_off_ack fell while pwr_off_req is 1 or pwr_on_good is 0");
     ack_previous = pwr_off_ack;
 
+    if (port_watch && !fe_req_ready)
+      port_low_cycles.push_back(cycle);
+
     if (trace_on) begin
       trace_ready.push_back(fe_req_ready);
       trace_offer.push_back(fe_rsp_valid && !rsp_was_stalled);
@@ -1979,6 +1988,398 @@ module iecc_tb;
     return check_reads_by_line.exists(line) ? check_reads_by_line[line] : 0;
   endfunction
 
+  // ------------------------------------------------------------------
+  // Directed cache checks: requests spaced so that every fill finds the fill unit idle and nothing pins its set
+
+  localparam int SPACING = 16;
+
+  // Offer a request right behind the one now on fe_req
+  function automatic int request_next(bit write, bit [39:0] addr, bit [7:0] id);
+    int seq;
+    seq = push_request(write, addr, id, write ? random_block() : '0);
+    void'(request_queue.pop_back());
+    request_queue.insert(request_queue.size() > 0 ? 1 : 0, seq);
+    return seq;
+  endfunction
+
+  // Read each address SPACING cycles apart and check which lines hit (no check read) and which miss (one)
+  task automatic spaced_reads(bit [39:0] addresses [$], bit hits [$], string what);
+    int earlier_checks [$];
+    int sent;
+    int saved [4];
+    saved = '{latency_min, latency_max, check_latency_min, check_latency_max};
+    latency_min = 12;
+    latency_max = 12;
+    check_latency_min = 12;
+    check_latency_max = 12;
+    foreach (addresses[index])
+      earlier_checks.push_back(check_reads_of(addresses[index]));
+    foreach (addresses[index]) begin
+      void'(read_request(addresses[index], 8'(index % 16)));
+      step(SPACING);
+    end
+    wait_idle();
+    step(30);
+    {latency_min, latency_max, check_latency_min, check_latency_max} = {saved[0], saved[1], saved[2], saved[3]};
+    foreach (addresses[index]) begin
+      sent = check_reads_of(addresses[index]) - earlier_checks[index];
+      if (sent != (hits[index] ? 0 : 1))
+        fail($sformatf("%s: read of 0x%0h (set %0d) sent %0d check reads, expected a %s", what, addresses[index],
+                       addresses[index][15:9], sent, hits[index] ? "hit" : "miss"));
+    end
+  endtask
+
+  // Read one address alone and check its hit or miss
+  task automatic probe(bit [39:0] addr, bit hit, string what);
+    bit [39:0] addresses [$];
+    bit hits [$];
+    addresses = '{addr};
+    hits = '{hit};
+    spaced_reads(addresses, hits, what);
+  endtask
+
+  // Empty the cache by clearing ecc_enable
+  task automatic invalidate_cache();
+    configure(1'b0, 1'b1);
+    configure(1'b1, 1'b1);
+  endtask
+
+  // Install two lines in every set and check the victim choice by LRU, set by set
+  // Round 1 reuses round 0's tags, so a valid bit that outlived the invalidation shows as a hit.
+  task automatic replacement_all_sets();
+    bit [39:0] addresses [$];
+    bit hits [$];
+    bit [39:0] line_a;
+    bit [39:0] line_b;
+    bit [39:0] line_c;
+    bit touch_b;
+    latency_min = 12;
+    latency_max = 12;
+    check_latency_min = 12;
+    check_latency_max = 12;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      phase($sformatf("replacement in every set, round %0d", round));
+      invalidate_cache();
+      /*verilator unroll_disable*/
+      for (int step_index = 0; step_index < 7; step_index++) begin
+        addresses.delete();
+        hits.delete();
+        /*verilator unroll_disable*/
+        for (int set = 0; set < 128; set++) begin
+          line_a = line_address(24'h7A1001, 7'(set), 3'(step_index));
+          line_b = line_address(24'h7A1002, 7'(set), 3'(step_index));
+          line_c = line_address(24'h7A1003, 7'(set), 3'(step_index));
+          touch_b = 1'(set) ^ 1'(round);
+          case (step_index)
+            0: begin addresses.push_back(line_a); hits.push_back(1'b0); end
+            1: begin addresses.push_back(line_b); hits.push_back(1'b0); end
+            2: begin addresses.push_back(touch_b ? line_b : line_a); hits.push_back(1'b1); end
+            3: begin addresses.push_back(line_c); hits.push_back(1'b0); end
+            4: begin addresses.push_back(line_c); hits.push_back(1'b1); end
+            5: begin addresses.push_back(touch_b ? line_b : line_a); hits.push_back(1'b1); end
+            default: begin addresses.push_back(touch_b ? line_a : line_b); hits.push_back(1'b0); end
+          endcase
+        end
+
+        // Shift round 1 by one cycle, so a fault that depends on cycle parity shows in one of the rounds
+        if (step_index == 3)
+          step(1 + round);
+        spaced_reads(addresses, hits, $sformatf("round %0d step %0d", round, step_index));
+      end
+    end
+    latency_min = 20;
+    latency_max = 40;
+    check_latency_min = 20;
+    check_latency_max = 40;
+  endtask
+
+  // Miss on a line while a stream of read hits in other sets looks up every cycle
+  // The install must still take the tag port: after 8 cycles of waiting for its tag read and again for its tag
+  // write, each time with fe_req_ready low for one cycle. action: 0 none, 1 read the victim after the tag read,
+  // 2 write the missing line after the tag read (abort), 3 read the victim and write another line of the set,
+  // 4 read STATUS during the install, 5 and 6 write the missing line or another line of the set at accept_offset
+  // cycles from the check line's return.
+  task automatic install_under_lookups(bit [6:0] set, bit [23:0] missing_tag, bit [23:0] victim_tag,
+                                       bit [23:0] other_tag, int action, int accept_offset, int stream_set,
+                                       output int victim_seq);
+    bit [39:0] line_c;
+    bit [39:0] line_victim;
+    bit [39:0] line_other;
+    bit [39:0] addr;
+    int return_cycle;
+    int start;
+    int first_low;
+    int victim_checks;
+    bit [31:0] status;
+    int status_from;
+    int status_to;
+    bit inserted;
+    line_c = line_address(missing_tag, set, 3'd2);
+    line_victim = line_address(victim_tag, set, 3'd5);
+    line_other = line_address(other_tag, set, 3'd6);
+    victim_seq = -1;
+    check_latency_min = 20;
+    check_latency_max = 20;
+    latency_min = 16;
+    latency_max = 16;
+    start = check_read_count;
+    void'(read_request(line_c, 8'd20));
+    while (check_read_count == start) begin
+      if (request_queue.size() == 0 && open_reads == 0) begin
+        fail($sformatf("set %0d: the read of 0x%0h sent no check read", set, line_c));
+        return;
+      end
+      step();
+    end
+    return_cycle = last_check_read_cycle + 20;
+
+    // Start the stream of hits eight cycles ahead of the check line
+    while (cycle < return_cycle - 9)
+      step();
+    port_low_cycles.delete();
+    port_watch = 1'b1;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 36; index++) begin
+      addr = line_address(24'h7A1002, 7'(stream_set + index % 4), 3'(index % 8));
+      void'(read_request(addr, 8'(24 + index % 8)));
+    end
+    inserted = 1'b0;
+    first_low = -1;
+    victim_checks = check_reads_of(line_victim);
+    while (request_queue.size() > 0) begin
+      if (first_low < 0 && port_low_cycles.size() > 0)
+        first_low = port_low_cycles[0];
+      if (!inserted && first_low >= 0 && action >= 1 && action <= 3) begin
+        if (action == 3)
+          void'(request_next(1'b1, line_other, 8'd22));
+        if (action == 2)
+          void'(request_next(1'b1, line_c | 40'h40, 8'd22));
+        if (action == 1 || action == 3)
+          victim_seq = request_next(1'b0, line_victim, 8'd21);
+        inserted = 1'b1;
+      end
+      if (!inserted && action >= 5 && cycle == return_cycle + accept_offset - 1) begin
+        void'(request_next(1'b1, action == 5 ? line_c | 40'h40 : line_other, 8'd22));
+        inserted = 1'b1;
+      end
+      if (!inserted && action == 4 && cycle >= return_cycle + 1) begin
+        inserted = 1'b1;
+        reg_read(REG_STATUS, status);
+        status_from = axi_ar_cycle;
+        status_to = cycle;
+        continue;
+      end
+      step();
+    end
+    step(12);
+    port_watch = 1'b0;
+
+    // Check the two one-cycle stalls of the tag port
+    if (action == 0 || action == 1 || action == 3 || action == 4) begin
+      if (port_low_cycles.size() != 2 || port_low_cycles[1] == port_low_cycles[0] + 1)
+        fail($sformatf("set %0d: fe_req_ready low in %0d cycles (%s) during an install under lookups, expected two single cycles",
+                       set, port_low_cycles.size(), relative(port_low_cycles, return_cycle)));
+      else if (port_low_cycles[0] > return_cycle + 14 || port_low_cycles[1] > port_low_cycles[0] + 20)
+        fail($sformatf("set %0d: tag port taken late, fe_req_ready low in cycles%s after the check line", set,
+                       relative(port_low_cycles, return_cycle)));
+    end
+    // STATUS is sampled between its address transfer and its data, here inside the install
+    if (action == 4) begin
+      if (status_from < return_cycle + 3 || port_low_cycles.size() < 2 || status_to > port_low_cycles[1])
+        fail($sformatf("set %0d: bench timing, STATUS read in cycles %0d to %0d not inside the install", set,
+                       status_from - return_cycle, status_to - return_cycle));
+      else if (status[2:0] != 3'b101)
+        fail($sformatf("set %0d: STATUS reads 0x%0h while a fill installs, expected fill_busy and cache_on", set,
+                       status));
+    end
+    if (action == 2 && port_low_cycles.size() != 1)
+      fail($sformatf("set %0d: fe_req_ready low in %0d cycles (%s) for an install aborted after its tag read",
+                     set, port_low_cycles.size(), relative(port_low_cycles, return_cycle)));
+    wait_idle();
+    step(30);
+    if ((action == 1 || action == 3) && check_reads_of(line_victim) == victim_checks)
+      fail($sformatf("set %0d: read of the victim 0x%0h hit after the install had chosen it", set, line_victim));
+    check_latency_min = 20;
+    check_latency_max = 40;
+    latency_min = 20;
+    latency_max = 40;
+  endtask
+
+  // Set up lines A (way 0) and B (way 1, most recently used) in a range of sets
+  task automatic install_pairs(int first_set, int count);
+    bit [39:0] addresses [$];
+    bit hits [$];
+    /*verilator unroll_disable*/
+    for (int tag = 1; tag <= 2; tag++) begin
+      addresses.delete();
+      hits.delete();
+      /*verilator unroll_disable*/
+      for (int set = first_set; set < first_set + count; set++) begin
+        addresses.push_back(line_address(24'h7A1000 + 24'(tag), 7'(set), 3'd0));
+        hits.push_back(1'b0);
+      end
+      spaced_reads(addresses, hits, $sformatf("install of tag %0d", tag));
+    end
+  endtask
+
+  // Make the stream's lines resident
+  task automatic install_stream_lines(int stream_set);
+    /*verilator unroll_disable*/
+    for (int set = stream_set; set < stream_set + 4; set++) begin
+      void'(read_request(line_address(24'h7A1002, 7'(set), 3'd1), 8'd1));
+      step(SPACING);
+    end
+    wait_idle();
+    step(30);
+  endtask
+
+  // Installs racing lookups, in every set
+  task automatic installs_under_lookups();
+    bit [39:0] addresses [$];
+    bit hits [$];
+    bit [6:0] set;
+    int action;
+    int victim_seq;
+    int stream_set;
+    phase("installs under a lookup every cycle, in every set");
+    invalidate_cache();
+    install_pairs(0, 128);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 128; index++) begin
+      set = 7'(index);
+      stream_set = index < 64 ? 64 : 0;
+      if (index == 64)
+        install_stream_lines(0);
+      action = (index % 4 == 0) ? 1 : (index % 4 == 2) ? 3 : 2;
+      install_under_lookups(set, 24'h7A1003, 24'h7A1001, 24'h7A1004 + 24'(index), action, 0, stream_set, victim_seq);
+
+      // An aborted install leaves its way invalid; otherwise the missing line is resident
+      if (action == 2) begin
+        addresses = '{line_address(24'h7A1002, set, 3'd3), line_address(24'h7A1001, set, 3'd3),
+                      line_address(24'h7A1003, set, 3'd3)};
+        hits = '{1'b1, 1'b0, 1'b0};
+        spaced_reads(addresses, hits, $sformatf("set %0d after an install aborted by a write to its line", set));
+      end
+      else
+        probe(line_address(24'h7A1003, set, 3'd4), 1'b1, $sformatf("set %0d after an install under lookups", set));
+    end
+
+    // A write lookup at the fill's first cycles: to the line itself it stops the install, to another line it doesn't
+    phase("write lookups around the fill's arrival");
+    invalidate_cache();
+    install_pairs(96, 32);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 20; index++) begin
+      set = 7'(108 + index);
+      if (index < 4)
+        install_under_lookups(set, 24'h7A1003, 24'h7A1001, 24'h7A1005, 4, 0, 96, victim_seq);
+      else begin
+        install_under_lookups(set, 24'h7A1003, 24'h7A1001, 24'h7A1005, 5 + index % 2, (index - 4) / 2 - 4, 96,
+                              victim_seq);
+        probe(line_address(24'h7A1003, set, 3'd4), index % 2 == 1,
+              $sformatf("set %0d after a write to %s line %0d cycles from the fill", set,
+                        index % 2 == 1 ? "another" : "the missing", (index - 4) / 2 - 4));
+      end
+    end
+
+    // A read hit on the LRU way just before the victim is chosen pins it
+    phase("read hits on the LRU way around the victim choice");
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 12; index++) begin
+      int return_cycle;
+      int start;
+      set = 7'(96 + index);
+      check_latency_min = 20;
+      check_latency_max = 20;
+      latency_min = 20;
+      latency_max = 20;
+      start = check_read_count;
+      void'(read_request(line_address(24'h7A1003, set, 3'd2), 8'd20));
+      while (check_read_count == start)
+        step();
+      return_cycle = last_check_read_cycle + 20;
+      while (cycle < return_cycle + index - 5)
+        step();
+      void'(read_request(line_address(24'h7A1001, set, 3'(index % 8)), 8'd21));
+      wait_idle();
+      step(20);
+    end
+    check_latency_min = 20;
+    check_latency_max = 40;
+    latency_min = 20;
+    latency_max = 40;
+  endtask
+
+  // Write-through words to one bank while the return path reads it every cycle, mixed with fills
+  task automatic bank_write_pressure();
+    bit [39:0] addr;
+    bit [39:0] written [$];
+    bit [2:0] lane;
+    phase("write-through words and fills while return reads keep one bank busy");
+    latency_min = 24;
+    latency_max = 24;
+    check_latency_min = 10;
+    check_latency_max = 30;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 8; round++) begin
+      lane = 3'(round);
+      written.delete();
+      /*verilator unroll_disable*/
+      for (int index = 0; index < 48; index++) begin
+        addr = hot_lines[random_below(hot_lines.size() / 2)];
+        addr[8:6] = lane;
+        if (index % 3 == 1) begin
+          addr = hot_lines[hot_lines.size() / 2 + (round * 16 + index) % (hot_lines.size() / 2)];
+          addr[8:6] = lane;
+          void'(write_request(addr, 8'(index % 8)));
+          written.push_back(addr);
+        end
+        else if (index % 8 == 5)
+          void'(read_request(random_cold_address(), 8'(index % 8)));
+        else
+          void'(read_request(addr, 8'(index % 8)));
+      end
+      wait_idle();
+      foreach (written[index])
+        void'(read_request(written[index], 8'(index % 8)));
+      wait_idle();
+    end
+    latency_min = 20;
+    latency_max = 40;
+    check_latency_min = 20;
+    check_latency_max = 40;
+  endtask
+
+  // Every one of the 64 slots in use, with returns out of order and fe_rsp stalls between beats
+  task automatic all_slots_out_of_order();
+    bit [39:0] addr;
+    int start;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 6; round++) begin
+      phase($sformatf("all 64 slots in use, returns out of order, round %0d", round));
+      clear_knobs();
+      latency_min = 10;
+      latency_max = 10;
+      return_hold = 1'b1;
+      rsp_ready_percent = (round % 2 == 0) ? 100 : 60;
+      /*verilator unroll_disable*/
+      for (int index = 0; index < 64; index++)
+        void'(read_request(random_hot_address(), 8'(index % (2 + round))));
+      start = cycle;
+      while (pending_returns.size() < 64 || request_queue.size() > 0) begin
+        if (cycle - start > 3000) begin
+          fail("the 64 reads of the slot round were not all issued");
+          stop_with_failure();
+        end
+        step();
+      end
+      return_hold = 1'b0;
+      wait_idle();
+    end
+    clear_knobs();
+  endtask
+
   // Expect a read's status sequence per beat: codes packed two bits each, oldest first
   task automatic expect_codes(int seq, int beat, bit [15:0] codes, int count, string what);
     if (!records[seq].done || records[seq].dropped)
@@ -2115,6 +2516,7 @@ module iecc_tb;
     $display("FIGURE read_beats_per_cycle %0.3f", read_rate);
     $display("FIGURE write_beats_per_cycle %0.3f", write_rate);
     check_error_registers("stream error registers");
+    bank_write_pressure();
   endtask
 
   // ------------------------------------------------------------------
@@ -2433,6 +2835,7 @@ module iecc_tb;
       fail($sformatf("%0d check reads for %0d reads of distinct lines", check_read_count - first_check_reads,
                      ecc_reads));
     $display("FIGURE random_read_beats_per_cycle %0.3f", rate);
+    installs_under_lookups();
   endtask
 
   // ------------------------------------------------------------------
@@ -3116,6 +3519,8 @@ module iecc_tb;
       fail($sformatf("%0d of %0d lines hit after ECC was disabled and enabled", hot_lines.size() -
                      (check_read_count - earlier), hot_lines.size()));
     configure(1'b0, 1'b0);
+    replacement_all_sets();
+    configure(1'b0, 1'b0);
   endtask
 
   // ------------------------------------------------------------------
@@ -3125,6 +3530,7 @@ module iecc_tb;
     configure(1'b1, 1'b1);
     build_hot_lines(24'h000B0B, 16, 2, 0);
     warm_lines(hot_lines);
+    all_slots_out_of_order();
     /*verilator unroll_disable*/
     for (int round = 0; round < 12; round++) begin
       phase($sformatf("random ready on every channel, round %0d", round));

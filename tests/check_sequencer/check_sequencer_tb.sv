@@ -35,7 +35,7 @@ module check_sequencer_tb;
   logic [23:0]  lookup_tag;
   logic         lookup_block;
   logic         compare_write;
-  logic [39:9]  compare_line;
+  logic [39:6]  compare_block;
   logic         request_valid;
   logic         request_write;
   logic [39:6]  request_block;
@@ -150,7 +150,7 @@ module check_sequencer_tb;
     .lookup_tag                 (lookup_tag),
     .lookup_block               (lookup_block),
     .compare_write              (compare_write),
-    .compare_line               (compare_line),
+    .compare_block              (compare_block),
     .request_valid              (request_valid),
     .request_write              (request_write),
     .request_block              (request_block),
@@ -179,7 +179,7 @@ module check_sequencer_tb;
     .request_ecc_off      (request_ecc_off),
     .request_lookup       (request_lookup),
     .compare_write        (compare_write),
-    .compare_line         (compare_line),
+    .compare_block        (compare_block),
     .lookups_idle         (lookups_idle),
     .result_valid         (result_valid),
     .result_hit           (result_hit),
@@ -199,17 +199,16 @@ module check_sequencer_tb;
     .retire_valid         (retire_valid),
     .retire_slot          (retire_slot),
     .hold                 (hold),
-    .rd1_valid            (rd1_valid),
-    .rd1_tag              (rd1_tag),
-    .rd1_beat             (rd1_beat),
     .rd1_data             (rd1_data),
+    .dp_rd_valid          (dp_rd_valid),
+    .dp_rd_tag            (dp_rd_tag),
+    .dp_rd_beat           (dp_rd_beat),
     .check_bits           (check_bits),
     .decode_valid         (decode_valid),
     .decode_correctable   (decode_correctable),
     .decode_uncorrectable (decode_uncorrectable),
     .decode_sideband      (decode_sideband),
     .pin_query_valid      (pin_query_valid),
-    .pin_query_set        (pin_query_set),
     .pin_query_ways       (pin_query_ways),
     .fill_ready           (fill_ready),
     .fill_valid           (fill_valid),
@@ -1223,30 +1222,31 @@ module check_sequencer_tb;
       fail("fill not sent as two beats");
     end
 
-    // Pin answers: a read hit pins its way until decoded, a write hit until its word is pushed
+    // Pin answers: a read hit pins its way until decoded, a write hit until its word is pushed.
+    // The sequencer compares against its own copy of the last fill's set, so the set is forced there.
     $display("check_sequencer unit: pin answers");
     preload(34'h0_0001_2003, 1'b1);
     return_delay = 30;
     send(1'b0, {34'h0_0001_2003, 6'd0});
     wait_cycles(12);
     force pin_query_valid = 1'b1;
-    force pin_query_set = 7'(34'h0_0001_2003 >> 3);
+    force sequencer.pin_set = 7'(34'h0_0001_2003 >> 3);
     wait_cycles(1);
     wait_cycles(1);
     ways = pin_query_ways;
     release pin_query_valid;
-    release pin_query_set;
+    release sequencer.pin_set;
     if (ways != 2'b10) begin
       fail($sformatf("pin for a read hit: ways %b, expected 10", ways));
     end
     settle();
     force pin_query_valid = 1'b1;
-    force pin_query_set = 7'(34'h0_0001_2003 >> 3);
+    force sequencer.pin_set = 7'(34'h0_0001_2003 >> 3);
     wait_cycles(1);
     wait_cycles(1);
     ways = pin_query_ways;
     release pin_query_valid;
-    release pin_query_set;
+    release sequencer.pin_set;
     if (ways != 2'b00) begin
       fail("pin held after decode");
     end
@@ -1256,12 +1256,12 @@ module check_sequencer_tb;
     send(1'b1, {34'h0_0001_4001, 6'd0}, {16{$urandom()}});
     wait_cycles(20);
     force pin_query_valid = 1'b1;
-    force pin_query_set = 7'(34'h0_0001_4001 >> 3);
+    force sequencer.pin_set = 7'(34'h0_0001_4001 >> 3);
     wait_cycles(1);
     wait_cycles(1);
     ways = pin_query_ways;
     release pin_query_valid;
-    release pin_query_set;
+    release sequencer.pin_set;
     if (ways != 2'b01) begin
       fail($sformatf("pin for a write hit: ways %b, expected 01", ways));
     end
