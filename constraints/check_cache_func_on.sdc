@@ -3,8 +3,8 @@
 # Port budgets, derived from the top level's cycle plan (ps after the mean clock arrival at the registers):
 #   Lookups, fills, write-through words, pins, reset and invalidate are registered on both sides of the boundary,
 #   so each side gets about half of the 1,078 ps left after uncertainty: 500 in, 500 out.
-#   Return-path bank read, cycle 1: the top registers the returned tag, reads its slot table and drives the
-#   bank address across about 100 um, about 450 ps plus margin, so bank_read_* arrive at 600. That leaves
+#   Return-path bank read, cycle 1: the top reads its slot table in cycle 0 and drives the bank address from a
+#   flop across about 100 um, so bank_read_* are budgeted to arrive by 600, with room to spare. That leaves
 #   478 ps here for the address mux and the bank's 55 ps setup (50 ps derated by 10%).
 #   Return-path bank read, cycle 2: the bank word leaves at 240 ps (218 ps derated), then the word and half
 #   selects; bank_check must leave by 528 ps, so its output delay is 550. The top spends that on the clamp,

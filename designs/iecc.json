@@ -92,7 +92,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_128x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "check_cache"
   ],
   "platform": "asap7",
   "flow": {

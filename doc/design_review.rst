@@ -5,7 +5,7 @@ Design review
 Before any design work, the plan was reviewed against the requirements by reviewers who had no part in it. They worked
 concrete cases through it and reported only faults they could show. The first table lists those findings and how the
 plan was fixed. The second lists faults found later, while the specification was written, the protocols were
-model-checked and the built sequencer was reviewed.
+model-checked, the built sequencer was reviewed and the top-level testbench was run.
 
 Covering runs are the testbench runs named by their plusargs (``+test=stream``, ``latency``, ``errors``, ``workload``,
 ``hazards``, ``resets``, ``power``, ``registers``, ``backpressure`` and ``random``), the unit testbenches run by
@@ -215,4 +215,13 @@ Later findings
      - serious
      - No fill is sent while a write to its line is in the compare or result stage or the park register.
      - Sequencer unit bench, ``hazards``
+     - fixed
+   * - L14
+     - Found by the top-level testbench. ``rst_n`` or ``s_axil_aresetn`` falls between two edges. With a scan flop as
+       the synchronizer's second stage, the synchronized reset asserted only at the next edge, so the port registers
+       cleared an edge later and a request taken at that edge went into logic already in reset.
+     - serious
+     - Both stages are asynchronous kit flops, the second preset, so the synchronized reset asserts at once. They stay
+       off the scan chains, because ASAP7 has no scan flop with an asynchronous set or reset.
+     - ``resets``
      - fixed

@@ -37,9 +37,9 @@ outside the block comes on top of that.
 Clamps
 ======
 
-Every output of the partition passes an AND gate on the always-on side, so it reads 0 while the clamps are closed. The
-clamp enable comes from the block's power control, and ``test_mode`` opens the clamps. With VDD_SW off, no output of
-``iecc`` is unknown, and reads keep working without the cache.
+Every partition output that the top uses passes an AND gate on the always-on side, so it reads 0 while the clamps are
+closed. The clamp enable comes from the block's power control, and ``test_mode`` opens the clamps. With VDD_SW off, no
+output of ``iecc`` is unknown, and reads keep working without the cache.
 
 The board's power controller drives the handshake ``pwr_off_req``, ``pwr_off_ack`` and ``pwr_on_good`` on ``clk``. It
 may switch VDD_SW off only while ``pwr_off_ack`` is 1, and it must keep ``pwr_on_good`` at 1 whenever ``pwr_off_ack``

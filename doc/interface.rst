@@ -777,7 +777,8 @@ read-only registers are ignored. Every response is OKAY. The port handles one wr
 
 The counters saturate at 0xFFFFFFFF. A beat of a read accepted with ECC enabled is counted in CORRECTED_COUNT when it is
 correctable, and in UNCORRECTED_COUNT when it is uncorrectable. Each such beat also loads LAST_ERROR_ADDR with its
-address (block address and beat) and LAST_ERROR_INFO with its classification. A write to LAST_ERROR_INFO clears it and
+address (block address and beat) and LAST_ERROR_INFO with its classification. The counters and both registers show
+the error from the beat's cycle 8, three cycles after its decode in cycle 5. A write to LAST_ERROR_INFO clears it and
 leaves LAST_ERROR_ADDR as it is. When an error is recorded in the same cycle as the clear of its register, the error
 is kept (the counter reads 1).
 
@@ -809,12 +810,12 @@ Resets
 Reset of ``rst_n`` alone
 ------------------------
 
-The synchronized reset asserts at the first ``clk`` rising edge after ``rst_n`` falls. A transfer at that edge may
-still take place, and is abandoned with everything else. From the second edge until the release, the block accepts
-nothing and offers nothing: ``fe_req_ready``, ``fe_wd_ready``, ``fe_rsp_valid``, ``fe_sts_valid``,
-``fe_wrsp_valid``, ``sch_rd_valid``, ``sch_wr_valid`` and ``dp_wd_valid`` are 0, and ``pwr_off_ack`` is 1. Every
-request accepted before the reset is abandoned and gets no response. Configuration, counters and last-error registers
-return to their reset values, and the cache is emptied.
+The synchronized reset asserts asynchronously as soon as ``rst_n`` falls. From the first ``clk`` rising edge after the
+fall until the release, the block accepts nothing and offers nothing. It takes nothing at that edge, even where the
+values offered before it make a handshake, and after it ``fe_req_ready``, ``fe_wd_ready``, ``fe_rsp_valid``,
+``fe_sts_valid``, ``fe_wrsp_valid``, ``sch_rd_valid``, ``sch_wr_valid`` and ``dp_wd_valid`` are 0 and ``pwr_off_ack``
+is 1. Every request accepted before the reset is abandoned and gets no response. Configuration, counters and last-error
+registers return to their reset values, and the cache is emptied.
 
 ``axi_clk`` stops while ``rst_n`` is in reset, so the AXI4-Lite port neither accepts nor answers anything and
 ``s_axil_phase`` does not change. Once ``axi_clk`` runs again, ``rst_n`` also clears the AXI4-Lite bus state, as
@@ -832,11 +833,11 @@ Reset of ``s_axil_aresetn`` alone
 ---------------------------------
 
 Only the AXI4-Lite bus state is cleared: handshakes, a pending response and the read data. ``s_axil_phase`` keeps
-toggling, so your master stays in step. The port accepts nothing and offers no response during the reset. A
-transaction in progress is abandoned, and a register write whose response had not been given may or may not have taken
-effect. Configuration, counters and traffic are not touched. The port's ready outputs rise within 4 ``axi_clk`` cycles
-after ``s_axil_aresetn`` rises, and a transaction offered from the first cycle after the release is then taken
-normally.
+toggling, so your master stays in step. From the first ``axi_clk`` rising edge after ``s_axil_aresetn`` falls until
+the release, the port accepts nothing and offers no response. A transaction in progress is abandoned, and a register
+write whose response had not been given may or may not have taken effect. Configuration, counters and traffic are not
+touched. The port's ready outputs rise within 4 ``axi_clk`` cycles after ``s_axil_aresetn`` rises, and a transaction
+offered from the first cycle after the release is then taken normally.
 
 Power-down and power-up
 =======================

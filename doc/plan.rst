@@ -122,12 +122,14 @@ and LRU bits of all 128 sets are 384 flops in the partition, so a lookup never w
 in the compare cycle, so a lookup never hits a way that a fill cleared as its victim while the tags were read. A read
 hit updates LRU, and a write hit does not.
 
-The sequencer takes the requests with their lookup results one per cycle in acceptance order. A request that arrives
-in the hold cycle waits in a park register. On a hit, the slot records way, set and lane, the line is pinned, and the
-data read goes to ``sch_rd``. On a miss, the read's pending entry either merges with the active leader of its check
-line or becomes a leader and sends a check read. A read never merges into a leader whose check line is on the return
-input in the same cycle. A check read carries tag bit 6 set and the leader's index in bits 5 to 0, and a data read
-carries its slot.
+The sequencer takes the requests with their lookup results one per cycle in acceptance order. A request that arrives in
+the hold cycle waits in a park register. The searches that form a request's masks read its block from a register
+(``query_block``), loaded a cycle ahead from the park register or the mapper's compare stage, so that the park select
+stays off the compares. On a hit, the slot records way, set and lane, the line is pinned, and the data read goes to
+``sch_rd``. On a miss, the read's pending entry either merges with the active leader of its check line or becomes a
+leader and sends a check read. A read can still merge in cycle 0 of the leader's first returning beat, because the
+words are captured in cycle 1 by the registered leader index. From cycle 1 on, a new miss no longer merges with that
+leader. A check read carries tag bit 6 set and the leader's index in bits 5 to 0, and a data read carries its slot.
 
 When the check line returns, the leader named by the tag and the entries merged with it capture their 64-bit words
 from the beat that carries their lanes. Other leaders of the same line wait for their own check lines. Each entry
@@ -146,10 +148,18 @@ on the ``dp_rd`` pins.
      - Forward path (reorder buffer)
      - Check path (sequencer and partition)
      - Codec
+   * - 0
+     - beat on the ``dp_rd`` pins
+     - data read: slot table read by the tag from the pins through a one-hot decode, and ``bank_read_valid``, lane, row
+       and beat registered at the end of the cycle. Check read: the return is accepted, and its line and leader are
+       registered.
+     -
    * - 1
-     - input register ``rd1``, exported to the sequencer
-     - data read: slot table read by tag, bank address to the partition on a hit, pending entry selected on a miss.
-       Check read: waiting entries capture their words, and the beat goes out as a fill beat.
+     - input register ``rd1``, whose data goes to the sequencer
+     - data read: the bank address leaves its flops for the partition, whose bank samples it at the end of the cycle.
+       On a miss the pending entry is read with the registered slot. Check read: each pending entry compares its leader
+       index with the registered leader and captures its word, and the beat goes out as a fill beat, with
+       ``fill_set`` and ``fill_tag`` from flops.
      -
    * - 2
      - middle register ``rd2``, bypass decision, decode data register ``dec3`` loaded
@@ -169,6 +179,17 @@ on the ``dp_rd`` pins.
        the reorder macros.
      - the hold freezes allocation and release of slots and pending entries. Check words are still captured.
      - decode outputs valid
+
+The slot table is read in cycle 0 so that its 64-way select stays out of the cycle that crosses to the banks. The
+read sees the slot state of cycle 0, with a decode in that cycle counted as done. An allocation, a release or a
+data-read acceptance in the same cycle cannot meet a beat that is used, because allocation needs a free slot, a
+release comes only after both beats are decoded, and the data path returns a beat only after its command was
+accepted.
+
+A beat of an ECC-on read that holds an error is registered as an error event at the end of cycle 5. In cycle 6 the
+event takes the slot table's block read, which it shares with the data-read pick of ``sch_rd``, to find the beat's
+address, and the pick waits that cycle. ``error_valid`` reaches ``csr_axil`` in cycle 7. A slot cannot be reused before
+its address is read, since it is released no earlier than its decode and the free-slot choice takes one more cycle.
 
 The sequencer owns ``chk3``. The reorder buffer owns ``rd1``, ``rd2``, ``dec3`` and the output register. The codec's
 first register is the syndrome register. A side band of 9 bits travels with each beat through the codec: bypassed,
@@ -297,10 +318,11 @@ project's own, because the kit's models are empty or have other ports. Each macr
 Clock domains and resets
 ========================
 
-The two reset inputs are asserted asynchronously and released through three two-flop synchronizers. In each, the
-first stage clears asynchronously and stays off the scan chains, and the second stage is an ordinary scan flop. The
-synchronized reset therefore asserts at the next clock edge and releases two edges after the input rises. All other
-registers use synchronous resets from the synchronized signals, because ASAP7 scan flops have no asynchronous reset.
+The two reset inputs are asserted asynchronously and released through three two-flop synchronizers. Both stages of
+each are asynchronous kit flops, the first cleared and the second preset by the reset input. The synchronized reset
+therefore asserts at once, so every port is quiet from the first clock edge after the input falls, and it releases two
+edges after the input rises. All other registers use synchronous resets from the synchronized signals, because ASAP7
+scan flops have no asynchronous reset.
 
 .. list-table:: Reset synchronizers
    :header-rows: 1
@@ -339,7 +361,8 @@ looks like at the ports, including the required reset of the scheduler and data 
 Scan and clock gating
 =====================
 
-Scan is full. Every flop is on a chain except the first stages of the synchronizers. The top has 16 chains
+Scan is full. Every flop is on a chain except the six flops of the reset synchronizers, because ASAP7 has no scan
+flop with an asynchronous set or reset. ``test_mode`` holds the synchronized resets released. The top has 16 chains
 (``scan_in[15:0]``, ``scan_out[15:0]``), and chains 14 and 15 run through the partition's own scan ports. Scan flops
 replace the flops after synthesis, and the chains are stitched and balanced by the flow.
 
@@ -354,9 +377,12 @@ Power domains
 =============
 
 ``check_cache`` is the whole VDD_SW domain: its nine macros, the tags, the valid and LRU flops, the lookup pipeline,
-the fill unit and the bank write queue. Each of its 50 output bits passes a ``clamp`` on the always-on side, an AND
-gate that forces 0. The clamp enable comes from ``power_control`` and is released while ``test_mode`` is 1. Signals
-into the partition need no isolation. The cache returns empty after power-up, and nothing is retained.
+the fill unit and the bank write queue. Of its 50 output bits, 43 pass a ``clamp`` on the always-on side, an AND gate
+that forces 0: 11 control bits and the 32 check bits. The other seven are ``pin_query_set``, which the top leaves
+unconnected. The partition asks for pins only for the fill it took, so the sequencer answers against its own copy of
+the set of the fill it sent, and only ``pin_query_valid`` passes the clamp. The clamp enable comes from
+``power_control`` and is released while ``test_mode`` is 1. Signals into the partition need no isolation. The cache
+returns empty after power-up, and nothing is retained.
 
 Note that ``idle`` reads 0 through its clamp, which means busy. ``power_control`` therefore reads it only while the
 clamps are open, and ``STATUS.fill_busy`` is qualified with the power state.
@@ -605,9 +631,10 @@ The budgets come from the specification's limits. The internal share is the peri
      - 4
      - all
 
-Every functional input is registered next to its pin, every functional output comes from registers through at most a
-few gates, and no path runs from an input port to an output port. The scan budget is 40% of the shift period. It is a
-choice of this specification, since the requirements give none.
+Every functional input except ``dp_rd_valid``, ``dp_rd_tag`` and ``dp_rd_beat`` is registered next to its pin. Those
+three feed the sequencer's slot and pending tables in cycle 0 of the return path. Every functional output comes from
+registers through at most a few gates, and no path runs from an input port to an output port. The scan budget is 40% of
+the shift period. It is a choice of this specification, since the requirements give none.
 
 Note that the minimum input delay is 0. Every input path must therefore be slower than the clock insertion delay at its
 port register at the fast corner, plus the 8 ps hold uncertainty. The port registers are kept near the root of their
@@ -616,9 +643,10 @@ tree, and the hold buffers that remain (estimate 3,000 cells over the 1,424 port
 Return path across the partition edge
 -------------------------------------
 
-The return path crosses the partition boundary twice. In cycle 1 the bank address goes in, and in cycle 2 the check
-word comes out through the clamps to ``chk3`` in the east band. Budgets are measured from the mean clock arrival at the
-registers.
+The return path crosses the partition boundary twice. In cycle 0 the sequencer reads the slot table with the tag on the
+``dp_rd`` pins and registers the bank address, within the internal share of the ``dp_*`` inputs. In cycle 1 the address
+goes from those flops to the partition, and in cycle 2 the check word comes out through the clamps to ``chk3`` in the
+east band. Budgets are measured from the mean clock arrival at the registers.
 
 .. list-table::
    :header-rows: 1
@@ -629,7 +657,7 @@ registers.
      - Time (ps)
      - Side
    * - 1
-     - ``rd1`` clock to output, slot table read by tag, address driven about 100 um to the partition pins
+     - bank address register clock to output, address driven about 100 um to the partition pins
      - 600
      - iecc
    * - 1
@@ -654,9 +682,10 @@ registers.
      - 33
      -
 
-The lines of each cycle add up to the 1,111 ps period. The partition's constraints carry its share as input and output
-delays on ``bank_read_*`` and ``bank_check``. The other partition ports are registered on both sides and get 500 ps
-each way.
+The lines of each cycle add up to the 1,111 ps period. The partition's constraints take the iecc lines as the input
+delay on ``bank_read_*`` and the output delay on ``bank_check``. The bank address leaves flops and reaches the
+partition early in cycle 1, but the input delay keeps the full iecc share as the partition's budget. The other
+partition ports are registered on both sides and get 500 ps each way.
 
 Forward path
 ------------
