@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with the
+flow's constraints, ideal clocks and placement parasitics unless the stage says otherwise, so it is a guide and not
+sign-off. Figures that depend on the SRAM macros rest on their typical-only views and are estimates. A record of
+each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Core area (um2)
+   * - `sizing <2026-12-20-sizing.rst>`_
+     - 69dbe1f
+     - iecc
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 69,380
+     - n/a
+   * - `first placement <2026-12-20-first-placement.rst>`_
+     - 4ca7521
+     - check_cache
+     - detailed placement
+     - -47
+     - n/a
+     - -17
+     - not routed
+     - not routed
+     - 7,780
+     - 9,723
+   * - `first placement <2026-12-20-first-placement.rst>`_
+     - 4ca7521
+     - iecc
+     - detailed placement
+     - -608
+     - -121.7
+     - -14.5
+     - not routed
+     - not routed
+     - 72,761
+     - 38,071
