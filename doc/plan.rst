@@ -14,7 +14,7 @@ an uncorrectable error is marked poisoned. For each write, the block encodes the
 and a masked check write. Reads and writes each move one 256-bit beat per cycle at 900 MHz, which is 28.8 GB/s
 against the channel's 25.6 GB/s.
 
-The block is built in ASAP7 and closes timing at the slow corner (SS, 0.63 V, 100 C). The check-line cache is a
+The block is built in ASAP7 and is timed at the slow corner (SS, 0.63 V, 100 C), with hold also at the fast corner. The check-line cache is a
 hardened partition on its own supply, VDD_SW, which the board switches off in products that run without inline ECC
 and in deep sleep. Everything else runs on VDD.
 

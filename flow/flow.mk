@@ -88,7 +88,7 @@ synth-iecc: abstract-check_cache
 
 floorplan-iecc: synth-iecc
 	$(call run_stage,iecc,floorplan,$(call stamp,iecc,synth) $(call level_files,iecc) \
-	  $(PROJECT_ROOT)/flow/iecc/floorplan.tcl $(PROJECT_ROOT)/flow/iecc/pdn.tcl,$(FLOORPLAN_STEPS), \
+	  $(PROJECT_ROOT)/flow/iecc/floorplan.tcl $(PROJECT_ROOT)/flow/iecc/taps.tcl $(PROJECT_ROOT)/flow/iecc/pdn.tcl,$(FLOORPLAN_STEPS), \
 	  $(call results,iecc)/2_floorplan.odb)
 
 global-place-iecc: floorplan-iecc
@@ -146,8 +146,10 @@ eco-%:
 	$(call flow_run,$*,flow/$*/eco.tcl,eco_$(ECO_SOURCE),$(call results,$*)/$(ECO_SOURCE).odb) ECO_SOURCE=$(ECO_SOURCE)
 
 # Layout pictures
+IMAGE_STAGE ?= 3_place
+
 image-%:
-	$(call flow_run,$*,scripts/save_layout_image.tcl,save_layout_image,$(call results,$*)/3_place.odb)
+	$(call flow_run,$*,scripts/save_layout_image.tcl,save_layout_image,$(call results,$*)/$(IMAGE_STAGE).odb)
 
 # Continuous integration: the partition through placement and its views, the top through global placement
 ci-flow: place-check_cache abstract-check_cache global-place-iecc

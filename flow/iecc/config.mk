@@ -39,6 +39,7 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/setup.tcl
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.5
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_TAPCELL_TCL = $(LEVEL_DIR)/taps.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
