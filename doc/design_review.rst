@@ -85,7 +85,8 @@ Review of the plan
        data, and whenever it holds the clamping value the partition's scan outputs read 0.
      - serious
      - ``test_mode`` opens every clamp, VDD_SW is on during test, and ``scan_shift`` is constrained with the clamps open.
-     - Scan shift simulation through all 16 chains on the final netlist.
+     - Scan shift simulation through all 16 chains on the final netlist. Not run yet, because the chains are not
+       stitched.
    * - R9
      - Two rows of mirrored bank pairs took 84 um of height, leaving no channel or halo, and the 36 um below could not
        hold the reorder macros and the rest of the logic.

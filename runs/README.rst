@@ -41,7 +41,7 @@ each run is in the file named in the first column.
      - not routed
      - not routed
      - 7,780
-     - 9,723
+     - 9,723 (die)
    * - `first placement <2026-12-20-first-placement.rst>`_
      - 4ca7521
      - iecc
@@ -53,3 +53,25 @@ each run is in the file named in the first column.
      - not routed
      - 72,761
      - 38,071
+   * - `second placement <2026-12-20-second-placement.rst>`_
+     - a0e586b
+     - check_cache
+     - detailed placement
+     - -46.9
+     - -0.44
+     - -16.8
+     - not routed
+     - not routed
+     - 7,780
+     - 9,723 (die)
+   * - `second placement <2026-12-20-second-placement.rst>`_
+     - a0e586b
+     - iecc
+     - placement and repair
+     - -48.4
+     - -0.13
+     - -0.2
+     - not routed
+     - not routed
+     - 71,785
+     - 37,923

@@ -58,5 +58,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# Connect the supply pins of the buffers that repair adds after placement
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LEVEL_DIR)/setup.tcl
+
 # Skip the metrics reports, which cost about half a minute a stage
 export SKIP_REPORT_METRICS = 1
