@@ -64,4 +64,10 @@ Flow faults found on the way
   The repair step now connects them (``POST_REPAIR_TIMING_POST_PLACE_TCL``). The timing figures above come from the
   run before that change, which touches no cell or wire.
 
+The floorplan check (``scripts/check_floorplan.tcl``) was seen to fail on bad inputs before it was trusted: a copy of
+the placed database with ``fe_req_valid`` moved to the east edge failed ``pin_sides``, and settings with
+``MAX_ROUTING_LAYER`` at M8 and without ``DFFHQx4`` in the don't-use list failed ``routing_setting`` and
+``scan_dont_use``. The constraint check (``scripts/check_constraints.tcl``) failed on an SDC naming a port that does
+not exist (STA-0366).
+
 Not done in this run: clock trees, routing and the scan chains.

@@ -50,11 +50,12 @@ source $::env(MAKE_TRACKS)
 
 # Reserve the process monitor's keep-out: no cells, and no wires on M1 to M4
 set keepout_size 15.0
-# Widen it outward to whole sites and rows, or tap cells beside it land off the rows (DPL-0033)
+# Widen it outward to whole sites, and put its lower and upper edges in the middle of a row. An edge on a row
+# boundary would cut the rail there and leave the cells of the next row without supply.
 set keepout_x0 [expr {$margin + floor((0.75 * $die_width - $keepout_size / 2 - $margin) / $site_width) * $site_width}]
 set keepout_x1 [expr {$margin + ceil((0.75 * $die_width + $keepout_size / 2 - $margin) / $site_width) * $site_width}]
-set keepout_y0 [expr {$margin + floor((0.5 * $die_height - $keepout_size / 2 - $margin) / $row_height) * $row_height}]
-set keepout_y1 [expr {$margin + ceil((0.5 * $die_height + $keepout_size / 2 - $margin) / $row_height) * $row_height}]
+set keepout_y0 [expr {$margin + (floor((0.5 * $die_height - $keepout_size / 2 - $margin) / $row_height - 0.5) + 0.5) * $row_height}]
+set keepout_y1 [expr {$margin + (ceil((0.5 * $die_height + $keepout_size / 2 - $margin) / $row_height - 0.5) + 0.5) * $row_height}]
 set keepout [lmap value [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1] {expr {round(1000 * $value) / 1000.0}}]
 create_blockage -region $keepout
 foreach layer {M1 M2 M3 M4} {
