@@ -65,13 +65,13 @@ each run is in the file named in the first column.
      - 7,780
      - 9,723 (die)
    * - `second placement <2026-12-20-second-placement.rst>`_
-     - a0e586b
+     - a9b3b12
      - iecc
      - placement and repair
-     - -48.4
-     - -0.13
-     - -0.2
+     - -51.1
+     - -0.08
+     - 0.0
      - not routed
      - not routed
-     - 71,785
+     - 71,824
      - 37,923
