@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 LEVELS := check_cache iecc
 
-.PHONY: help lint units bench model ci ci-signoff ci-early signoff signoff-levels views clean-signoff
+.PHONY: help lint units bench model ci ci-signoff ci-early signoff views
 
 help:
 	@echo "make ci        checks run on every landing (about 20 minutes)"
@@ -18,6 +18,7 @@ help:
 	@echo "make bench     top-level testbench, every run"
 	@echo "make model     Murphi protocol models (needs the Debian package rumur)"
 	@echo "make signoff   every level from RTL to GDS, then the sign-off command and the project's own checks"
+	@echo "make views     hand-off views of both levels in build/views"
 
 # Lint the RTL
 lint:
@@ -57,7 +58,39 @@ ci-early: ci-flow
 	@$(SIGNOFF) run signoff/iecc.toml -j $(SIGNOFF_CORES) \
 	  --early $(call results,iecc)/3_3_place_gp.odb --out build/signoff/early-iecc
 
+# Build both levels to GDS, then run the sign-off command on each and the project's own checks. Every step runs,
+# and the target fails at the end if any of them failed.
+SIGNOFF_STEPS = signoff-check_cache signoff-iecc $(PROJECT_CHECKS)
+
+signoff: final-check_cache abstract-check_cache final-iecc
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "[signoff] $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "[signoff] failed:$$failed"; exit 1; fi; \
+	echo "[signoff] every level and check passed"
+
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*
+
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of each mode
+VIEWS_DIR = build/views
+
+views: final-check_cache abstract-check_cache final-iecc abstract-iecc
+	@for level in $(LEVELS); do \
+	  results=$(BUILD_DIR)/$$level/results/asap7/$$level/base; \
+	  mkdir -p $(VIEWS_DIR)/$$level; \
+	  cp $$results/6_final.gds $(VIEWS_DIR)/$$level/$$level.gds; \
+	  cp $$results/$$level.lef $(VIEWS_DIR)/$$level/$$level.lef; \
+	  for corner in slow fast typ; do cp $$results/$${level}_$$corner.lib $(VIEWS_DIR)/$$level/; done; \
+	  cp $$results/6_final.v $(VIEWS_DIR)/$$level/$$level.v; \
+	  cp $$results/6_final.spef $(VIEWS_DIR)/$$level/$$level.spef; \
+	  cp constraints/$${level}_func_*.sdc constraints/$${level}_scan_shift.sdc $(VIEWS_DIR)/$$level/; \
+	  echo "[views] $$level: $$(ls $(VIEWS_DIR)/$$level | tr '\n' ' ')"; \
+	done
+
 # Run the source checks beside the flow, which takes most of the time
 ci:
-	$(MAKE) --no-print-directory -j2 ci-signoff ci-early
+	$(MAKE) --no-print-directory -j2 ci-signoff ci-early VIEW_STAGE=3_place
 	@echo "[ci] all checks passed"

@@ -581,6 +581,28 @@ sample ``clk``-domain registers at an ``axi_clk`` edge. The only asynchronous in
 ``s_axil_aresetn``, which reach only their synchronizers. ``scan_clk`` is defined only in ``scan_shift``. In
 ``func_off`` the clamp enable is held closed by case analysis, so no path starts in the partition.
 
+Clock trees
+-----------
+
+Each level's tree is built by the flow's tree builder after placement, from these choices.
+
+* The core tree starts at the output of ``u_core_clock_mux``. Its buffers are ``BUFx4``, ``BUFx8`` and ``BUFx12f``
+  in LVT, and its wires are estimated on M5 (the platform's average resistance for all layers is about 2.7 times
+  M5's). Clock nets are routed on M4 and above.
+* Every clock gate drives a subtree of its own, and the gate itself is a sink of the tree above it.
+* The memories' clock pins are taken off the net before the tree is built, and afterwards each is connected to the
+  leaf net of the nearest flop that shared its clock. The builder would otherwise put the memories on a macro tree
+  of their own, which clocks them well before the flops around them and calls for many hold buffers on their pins.
+* The partition's ``clk`` pin stays on the builder's macro tree. The partition's Liberty view gives its internal
+  insertion delay, and the builder drives the pin that much earlier, so that the registers inside the partition see
+  about the same arrival as the top's registers.
+* ``axi_clk`` starts at the divider flop, which is a sink of the core tree, and gets a tree of its own below
+  ``u_axi_clock_mux``. Paths between ``clk`` and ``axi_clk`` are timed with both trees' latencies.
+* The port registers must arrive within the sign-off window of 5% of the period (55 ps) around the mean arrival of
+  their clock. The builder balances all sinks of a tree to one target, so this holds while the tree's skew does.
+* After the tree the constraints are read again with the tree marked as built, so that the port budgets count from
+  the mean arrival at the registers, and only then are setup and hold repaired.
+
 Timing budgets
 ==============
 

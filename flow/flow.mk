@@ -22,17 +22,21 @@ stamp = $(BUILD_DIR)/$(1)/stamps/$(2)
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 LIBRARY_check_cache = floorplan scan
 LIBRARY_iecc = floorplan scan bumps
-level_files = $(PROJECT_ROOT)/flow/$(1)/config.mk $(PROJECT_ROOT)/flow/$(1)/setup.tcl \
+level_files = $(PROJECT_ROOT)/flow/$(1)/config.mk $(PROJECT_ROOT)/flow/$(1)/setup.tcl $(PROJECT_ROOT)/flow/$(1)/chains.tcl \
   $(foreach name,$(LIBRARY_$(1)),$(PROJECT_ROOT)/flow/lib/$(name).tcl)
 PARTITION_VIEWS = $(addprefix $(call results,check_cache)/,check_cache.lef check_cache_slow.lib check_cache_fast.lib)
 
 # Run ORFS steps $(4) of level $(1) for stage $(2), unless the hash of the input files $(3) and the settings
-# equals the stage's stamp and its database $(5) exists
+# equals the stage's stamp and its database $(5) exists. FLOW_RESTAMP=1 accepts an existing database after a
+# change that is known not to touch the stage, such as a setting that only later stages read.
 define run_stage
 	@set -e; mkdir -p $(BUILD_DIR)/$(1)/stamps; \
 	hash=$$( { cat $(3); echo "$(ORFS_SETTINGS) $(6)"; } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(call stamp,$(1),$(2)) ] && [ -f $(5) ] && [ "$$(cat $(call stamp,$(1),$(2)))" = "$$hash" ]; then \
 	  echo "[flow] $(1) $(2): inputs unchanged, $(notdir $(5)) kept"; \
+	elif [ "$(FLOW_RESTAMP)" = 1 ] && [ -f $(5) ]; then \
+	  echo "$$hash" > $(call stamp,$(1),$(2)); \
+	  echo "[flow] $(1) $(2): $(notdir $(5)) accepted as current without a run"; \
 	else \
 	  rm -f $(call stamp,$(1),$(2)); \
 	  echo "[flow] $(1) $(2): running $(4)"; \
@@ -51,7 +55,7 @@ GLOBAL_PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 .PHONY: synth-check_cache floorplan-check_cache place-check_cache abstract-check_cache
-.PHONY: synth-iecc floorplan-iecc global-place-iecc place-iecc
+.PHONY: synth-iecc floorplan-iecc global-place-iecc place-iecc abstract-iecc
 .PHONY: ci-flow
 
 # Check-line cache partition
@@ -68,26 +72,40 @@ place-check_cache: floorplan-check_cache
 	$(call run_stage,check_cache,place,$(call stamp,check_cache,floorplan) $(call level_files,check_cache), \
 	  $(GLOBAL_PLACE_STEPS) $(DETAIL_PLACE_STEPS),$(call results,check_cache)/3_place.odb)
 
-# Write the views from the placed database with the input drivers taken out, because write_timing_model counts the
-# clock port's driver into every arc. Each corner gets a session of its own, or the fast view takes the slow
-# corner's clock-to-output.
-abstract-check_cache: place-check_cache
-	@cp $(call results,check_cache)/3_place.odb $(call results,check_cache)/3_9_view.odb
-	@grep -v '^set_driving_cell' $(call results,check_cache)/3_place.sdc > $(call results,check_cache)/3_9_view.sdc
-	$(call run_stage,check_cache,abstract_slow,$(call stamp,check_cache,place),do-generate_abstract, \
-	  $(call results,check_cache)/check_cache_slow.lib,ABSTRACT_SOURCE=3_9_view CORNERS=slow)
-	$(call run_stage,check_cache,abstract_fast,$(call stamp,check_cache,abstract_slow),do-generate_abstract, \
-	  $(call results,check_cache)/check_cache_fast.lib,ABSTRACT_SOURCE=3_9_view CORNERS=fast)
-	$(call run_stage,check_cache,abstract_typ,$(call stamp,check_cache,abstract_fast),do-generate_abstract, \
-	  $(call results,check_cache)/check_cache_typ.lib,ABSTRACT_SOURCE=3_9_view CORNERS=typ)
+# Write the views with the input drivers taken out, because write_timing_model counts the clock port's driver
+# into every arc. Each corner gets a session of its own, or the fast view takes the slow corner's clock-to-output.
+# The views come from the finished partition, or from its placement where the top starts early (CI).
+VIEW_STAGE ?= 6_final
+view_target_6_final = final-check_cache
+view_target_3_place = place-check_cache
+view_stamp_6_final = final
+view_stamp_3_place = place
+# ORFS finds a stage's SDC by the number that starts its name
+view_name_6_final = 6_9_view
+view_name_3_place = 3_9_view
+VIEW = $(view_name_$(VIEW_STAGE))
 
-# Top level
+abstract-check_cache: $(view_target_$(VIEW_STAGE))
+	@cp $(call results,check_cache)/$(VIEW_STAGE).odb $(call results,check_cache)/$(VIEW).odb
+	@grep -v '^set_driving_cell' $(call results,check_cache)/$(VIEW_STAGE).sdc > $(call results,check_cache)/$(VIEW).sdc
+	@if [ -f $(call results,check_cache)/$(VIEW_STAGE).spef ]; then \
+	  cp $(call results,check_cache)/$(VIEW_STAGE).spef $(call results,check_cache)/$(VIEW).spef; \
+	else rm -f $(call results,check_cache)/$(VIEW).spef; fi
+	$(call run_stage,check_cache,abstract_slow,$(call stamp,check_cache,$(view_stamp_$(VIEW_STAGE))),do-generate_abstract, \
+	  $(call results,check_cache)/check_cache_slow.lib,ABSTRACT_SOURCE=$(VIEW) CORNERS=slow)
+	$(call run_stage,check_cache,abstract_fast,$(call stamp,check_cache,abstract_slow),do-generate_abstract, \
+	  $(call results,check_cache)/check_cache_fast.lib,ABSTRACT_SOURCE=$(VIEW) CORNERS=fast)
+	$(call run_stage,check_cache,abstract_typ,$(call stamp,check_cache,abstract_fast),do-generate_abstract, \
+	  $(call results,check_cache)/check_cache_typ.lib,ABSTRACT_SOURCE=$(VIEW) CORNERS=typ)
+
+# Top level. Synthesis reads only the partition's ports from its views, which the RTL fixes, and the floorplan
+# only its outline and pins, which its floorplan fixes, so neither reruns when the partition's timing changes.
 synth-iecc: abstract-check_cache
-	$(call run_stage,iecc,synth,$(RTL_FILES) $(PROJECT_ROOT)/flow/iecc/config.mk $(PARTITION_VIEWS) \
+	$(call run_stage,iecc,synth,$(RTL_FILES) $(PROJECT_ROOT)/flow/iecc/config.mk \
 	  $(PROJECT_ROOT)/constraints/iecc_flow.sdc,$(SYNTH_STEPS),$(call results,iecc)/1_synth.odb)
 
 floorplan-iecc: synth-iecc
-	$(call run_stage,iecc,floorplan,$(call stamp,iecc,synth) $(call level_files,iecc) \
+	$(call run_stage,iecc,floorplan,$(call stamp,iecc,synth) $(call stamp,check_cache,floorplan) $(call level_files,iecc) \
 	  $(PROJECT_ROOT)/flow/iecc/floorplan.tcl $(PROJECT_ROOT)/flow/iecc/taps.tcl $(PROJECT_ROOT)/flow/iecc/pdn.tcl,$(FLOORPLAN_STEPS), \
 	  $(call results,iecc)/2_floorplan.odb)
 
@@ -105,8 +123,47 @@ repair-place-check_cache: place-check_cache
 	  do-3_6_place_repair_timing,$(call results,check_cache)/3_6_place_repair_timing.odb)
 
 repair-place-iecc: place-iecc
-	$(call run_stage,iecc,repair_place,$(call stamp,iecc,place) $(call level_files,iecc), \
+	$(call run_stage,iecc,repair_place,$(call stamp,iecc,place) $(call level_files,iecc) $(PARTITION_VIEWS), \
 	  do-3_6_place_repair_timing,$(call results,iecc)/3_6_place_repair_timing.odb)
+
+# Hand-off views of the top, from its finished database, one corner a session as for the partition
+abstract-iecc: final-iecc
+	@cp $(call results,iecc)/6_final.odb $(call results,iecc)/6_9_view.odb
+	@grep -v '^set_driving_cell' $(call results,iecc)/6_final.sdc > $(call results,iecc)/6_9_view.sdc
+	@cp $(call results,iecc)/6_final.spef $(call results,iecc)/6_9_view.spef
+	$(call run_stage,iecc,abstract_slow,$(call stamp,iecc,final),do-generate_abstract, \
+	  $(call results,iecc)/iecc_slow.lib,ABSTRACT_SOURCE=6_9_view CORNERS=slow)
+	$(call run_stage,iecc,abstract_fast,$(call stamp,iecc,abstract_slow),do-generate_abstract, \
+	  $(call results,iecc)/iecc_fast.lib,ABSTRACT_SOURCE=6_9_view CORNERS=fast)
+	$(call run_stage,iecc,abstract_typ,$(call stamp,iecc,abstract_fast),do-generate_abstract, \
+	  $(call results,iecc)/iecc_typ.lib,ABSTRACT_SOURCE=6_9_view CORNERS=typ)
+
+# Clock tree, routing and finishing. Stages from the tree on also depend on the partition's timing views.
+CTS_STEPS = do-cts
+GRT_STEPS = do-5_1_grt
+ROUTE_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+FINAL_STEPS = do-finish do-gds
+late_files = $(call level_files,$(1)) $(PROJECT_ROOT)/flow/$(1)/route.mk $(LATE_VIEWS_$(1))
+LATE_VIEWS_iecc = $(PARTITION_VIEWS)
+clock_files = $(PROJECT_ROOT)/flow/lib/clock.tcl $(PROJECT_ROOT)/flow/$(1)/clock_pins.tcl $(PROJECT_ROOT)/flow/$(1)/clock.tcl
+
+define late_stages
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+cts-$(1): place-$(1)
+	$$(call run_stage,$(1),cts,$$(call stamp,$(1),place) $$(call late_files,$(1)) $$(call clock_files,$(1)), \
+	  $$(CTS_STEPS),$$(call results,$(1))/4_cts.odb)
+
+grt-$(1): cts-$(1)
+	$$(call run_stage,$(1),grt,$$(call stamp,$(1),cts) $$(call late_files,$(1)),$$(GRT_STEPS),$$(call results,$(1))/5_1_grt.odb)
+
+route-$(1): grt-$(1)
+	$$(call run_stage,$(1),route,$$(call stamp,$(1),grt) $$(call late_files,$(1)),$$(ROUTE_STEPS),$$(call results,$(1))/5_route.odb)
+
+final-$(1): route-$(1)
+	$$(call run_stage,$(1),final,$$(call stamp,$(1),route) $$(call late_files,$(1)),$$(FINAL_STEPS),$$(call results,$(1))/6_final.gds)
+endef
+$(eval $(call late_stages,check_cache))
+$(eval $(call late_stages,iecc))
 
 # Timing summary of a stage, with a mode's constraints
 TIMING_STAGE ?= 3_6_place_repair_timing
@@ -151,8 +208,9 @@ IMAGE_STAGE ?= 3_place
 image-%:
 	$(call flow_run,$*,scripts/save_layout_image.tcl,save_layout_image,$(call results,$*)/$(IMAGE_STAGE).odb)
 
-# Continuous integration: the partition through placement and its views, the top through global placement
-ci-flow: place-check_cache abstract-check_cache global-place-iecc
+# Continuous integration: the partition through placement and its views, the top through global placement.
+# Run it with VIEW_STAGE=3_place.
+ci-flow: place-check_cache global-place-iecc
 	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) check-constraints-check_cache check-floorplan-check_cache
 	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) CHECK_STAGE=3_3_place_gp \
 	  check-constraints-iecc check-floorplan-iecc

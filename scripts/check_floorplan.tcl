@@ -367,12 +367,25 @@ foreach pattern $::env(SCAN_EXCLUDE) {
   set matched [llength [lsearch -all -glob $listed $pattern]]
   check scan_exclusion_$pattern [expr {$matched > 0}] "$matched flops kept off the chains"
 }
-# Driver of a pin's net, looking through buffers
-proc buffered_driver {iterm} {
+set floating {}
+foreach inst $scan {
+  if {[[$inst findITerm SE] getNet] eq "NULL"} {
+    lappend floating [$inst getName]
+  }
+}
+check scan_enable [expr {![llength $floating]}] "[llength $floating] scan flops with SE open [lrange $floating 0 4]"
+
+# Check the chains against the stitching report: count, balance, and each link through buffers and lockup latches
+proc link_source {iterm} {
   for {set depth 0} {$depth < 16} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return NULL
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return $bterm
+      }
     }
     set driver NULL
     foreach other [$net getITerms] {
@@ -380,29 +393,80 @@ proc buffered_driver {iterm} {
         set driver $other
       }
     }
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set iterm [[$driver getInst] findITerm A]
+    } elseif {[regexp {^DLL} $master]} {
+      set iterm [[$driver getInst] findITerm D]
+    } else {
       return $driver
     }
-    set iterm [[$driver getInst] findITerm A]
   }
   return NULL
 }
 
-set floating {}
-set stitched 0
-foreach inst $scan {
-  if {[[$inst findITerm SE] getNet] eq "NULL"} {
-    lappend floating [$inst getName]
-  }
-  if {[buffered_driver [$inst findITerm SI]] ne [$inst findITerm QN]} {
-    incr stitched
-  }
-}
-check scan_enable [expr {![llength $floating]}] "[llength $floating] scan flops with SE open [lrange $floating 0 4]"
-if {$stitched == 0} {
-  puts "OPEN scan_chains: not stitched yet; every SI holds its own flop's output"
+set chain_count [expr {$level eq "iecc" ? 14 : 2}]
+set report [file join [file dirname $database] scan_chains.txt]
+if {![file exists $report]} {
+  check scan_chains 0 "no stitching report $report"
 } else {
-  check scan_chains [expr {$stitched == [llength $scan]}] "$stitched of [llength $scan] scan flops on chains"
+  set channel [open $report]
+  set chains {}
+  set listed_flops {}
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    # Split on spaces, since instance names hold backslashes that a list would drop
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 6} {
+      error "check_floorplan: unparsed line in $report: $line"
+    }
+    lassign $fields chain in_port out_port position flop root
+    dict lappend chains $chain [list $in_port $out_port $flop]
+    lappend listed_flops $flop
+  }
+  close $channel
+  set lengths [lmap chain [dict keys $chains] {llength [dict get $chains $chain]}]
+  check scan_chain_count [expr {[dict size $chains] == $chain_count}] \
+    "[dict size $chains] chains, target $chain_count"
+  check scan_chain_balance [expr {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
+    "chain lengths [lsort -integer -unique $lengths]"
+  set scan_names [lsort [lmap inst $scan {$inst getName}]]
+  check scan_chain_cover [expr {[lsort $listed_flops] eq $scan_names}] \
+    "[llength $listed_flops] flops on chains, [llength $scan] scan flops"
+
+  set broken {}
+  dict for {chain members} $chains {
+    set previous ""
+    foreach member $members {
+      lassign $member in_port out_port name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend broken "$name (missing)"
+        continue
+      }
+      set source [link_source [$inst findITerm SI]]
+      if {$previous eq ""} {
+        set good [expr {$source ne "NULL" && [string match *BTerm* $source] && [$source getName] eq $in_port}]
+      } else {
+        set good [expr {$source ne "NULL" && $source eq [$previous findITerm QN]}]
+      }
+      if {!$good} {
+        lappend broken "$name (chain $chain)"
+      }
+      set previous $inst
+    }
+    set port [$block findBTerm $out_port]
+    set source [expr {$port eq "NULL" ? "NULL" : [link_source $port]}]
+    if {$previous eq "" || $source ne [$previous findITerm QN]} {
+      lappend broken "$out_port (chain $chain)"
+    }
+  }
+  check scan_chain_links [expr {![llength $broken]}] "[llength $broken] broken links [lrange $broken 0 4]"
 }
 
 # Check the Vt mix: SLVT at most 28% of the cells

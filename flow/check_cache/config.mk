@@ -30,10 +30,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Session setup, floorplan and grid. The setup runs again after global placement, whose port buffers would
-# otherwise keep open supply pins in the database that CI checks.
+# Session setup, floorplan and grid. Scan chains are stitched after global placement, by location, and the setup
+# runs again there, because the port buffers would otherwise keep open supply pins in the database that CI checks.
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/setup.tcl
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/chains.tcl
 export CORE_UTILIZATION = 40
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
@@ -63,3 +63,6 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LEVEL_DIR)/setup.tcl
 
 # Skip the metrics reports, which cost about half a minute a stage
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree, routing and finishing, kept apart so that their changes rerun only those stages
+include $(LEVEL_DIR)/route.mk

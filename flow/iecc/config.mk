@@ -16,7 +16,6 @@ BUILD_DIR ?= $(PROJECT_ROOT)/build
 PARTITION_VIEWS = $(BUILD_DIR)/check_cache/results/asap7/check_cache/base
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_VIEWS)/check_cache.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PARTITION_VIEWS)/check_cache_slow.lib
-export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis at the slow corner
 export CORNER = WC
@@ -32,10 +31,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
   $(PARTITION_VIEWS)/check_cache_fast.lib
 
-# Session setup, floorplan and grid. The setup runs again after global placement, whose port buffers would
-# otherwise keep open supply pins in the database that CI checks.
+# Session setup, floorplan and grid. Scan chains are stitched after global placement, by location, and the setup
+# runs again there, because the port buffers would otherwise keep open supply pins in the database that CI checks.
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/setup.tcl
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/chains.tcl
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.5
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
@@ -70,3 +69,6 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LEVEL_DIR)/setup.tcl
 
 # Selecting the clock by an input makes the metrics' report_checks -from run without end.
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree, routing and finishing, kept apart so that their changes rerun only those stages
+include $(LEVEL_DIR)/route.mk

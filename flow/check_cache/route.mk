@@ -1,0 +1,8 @@
+# Check-line cache clock tree, routing and finishing
+
+# Clock tree: memories join the register tree after it is built
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_pins.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# The memories have no layout of their own
+export GDS_ALLOW_EMPTY = fake.*
