@@ -4,12 +4,13 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include scripts/gatesim.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 LEVELS := check_cache iecc
 
-.PHONY: help lint units bench model ci ci-signoff ci-early signoff views
+.PHONY: help lint units bench model ci ci-signoff ci-sources ci-early signoff views
 
 help:
 	@echo "make ci        checks run on every landing (about 20 minutes)"
@@ -41,8 +42,10 @@ bench:
 model:
 	$(MAKE) -C model model
 
-# Judge the sources of both levels: lock, design, bench and mutants
-ci-signoff:
+# Judge the sources of both levels: lock, design, bench and mutants, then the four-state runs on the RTL
+ci-signoff: ci-sources gatesim-rtl
+
+ci-sources:
 	@for level in $(LEVELS); do \
 	  echo "[ci] signoff $$level: lock, design, bench, mutants"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
@@ -60,6 +63,7 @@ ci-early: ci-flow
 
 # Build both levels to GDS, then run the sign-off command on each and the project's own checks. Every step runs,
 # and the target fails at the end if any of them failed.
+PROJECT_CHECKS = gatesim gatesim-broken
 SIGNOFF_STEPS = signoff-check_cache signoff-iecc $(PROJECT_CHECKS)
 
 signoff: final-check_cache abstract-check_cache final-iecc

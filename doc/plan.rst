@@ -544,9 +544,10 @@ group, in the order of the logic it meets: on the west edge from north to south 
 Layers
 ------
 
-Signals route on M2 to M7. M8 and M9 carry power only. Inside the partition, signals stay on M5 and below, and its
-supply pins are straps on M6, so that the top can cross it on M6 and M7. The macros block M1 to M4 over their whole
-area.
+Signals route on M2 to M7. M8 and M9 carry power only. Inside the partition, signals route on M2 to M6, and its
+supply pins are straps on M6, so the top crosses it on M7. The macros block M1 to M4 over their whole area, so over
+the partition's memories M6 is the only horizontal layer, and the buses between the south pins and the channels
+need it. With signals held to M5, global routing of the partition overflowed where it had to cross the memories.
 
 Bumps
 -----

@@ -20,6 +20,8 @@ results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 stamp = $(BUILD_DIR)/$(1)/stamps/$(2)
 
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+# The partition's synthesis depends only on its own sources, which its design file lists
+PARTITION_RTL = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/designs/check_cache.json'))['files']))"))
 LIBRARY_check_cache = floorplan scan
 LIBRARY_iecc = floorplan scan bumps
 level_files = $(PROJECT_ROOT)/flow/$(1)/config.mk $(PROJECT_ROOT)/flow/$(1)/setup.tcl $(PROJECT_ROOT)/flow/$(1)/chains.tcl \
@@ -60,7 +62,7 @@ DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.
 
 # Check-line cache partition
 synth-check_cache:
-	$(call run_stage,check_cache,synth,$(RTL_FILES) $(PROJECT_ROOT)/flow/check_cache/config.mk \
+	$(call run_stage,check_cache,synth,$(PARTITION_RTL) $(PROJECT_ROOT)/flow/check_cache/config.mk \
 	  $(PROJECT_ROOT)/constraints/check_cache_flow.sdc,$(SYNTH_STEPS),$(call results,check_cache)/1_synth.odb)
 
 floorplan-check_cache: synth-check_cache
@@ -100,7 +102,10 @@ abstract-check_cache: $(view_target_$(VIEW_STAGE))
 
 # Top level. Synthesis reads only the partition's ports from its views, which the RTL fixes, and the floorplan
 # only its outline and pins, which its floorplan fixes, so neither reruns when the partition's timing changes.
-synth-iecc: abstract-check_cache
+# PARTITION_STAGE= (empty) runs the top alone on the partition's views as they stand
+PARTITION_STAGE ?= abstract-check_cache
+
+synth-iecc: $(PARTITION_STAGE)
 	$(call run_stage,iecc,synth,$(RTL_FILES) $(PROJECT_ROOT)/flow/iecc/config.mk \
 	  $(PROJECT_ROOT)/constraints/iecc_flow.sdc,$(SYNTH_STEPS),$(call results,iecc)/1_synth.odb)
 

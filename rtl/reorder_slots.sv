@@ -184,7 +184,7 @@ module reorder_slots (
   assign commit_predecessor_done = ~|(commit_predecessor & ~(sent0 & sent1));
 
   // Write the constant fields of the new slot
-  assign commit_select = {63'd0, commit_valid} << commit_slot;
+  assign commit_select = commit_valid ? 64'd1 << commit_slot : 64'd0;
 
   for (genvar slot = 0; slot < 64; slot++) begin : entries
     logic       entry_clk;
@@ -306,8 +306,8 @@ module reorder_slots (
 
   // Decode the updated positions
   assign bypass_select = 64'd1 << bypass_slot;
-  assign retire_select = {63'd0, retire_valid} << retire_slot;
-  assign decode_select = {127'd0, decode_valid} << decode_handle;
+  assign retire_select = retire_valid ? 64'd1 << retire_slot : 64'd0;
+  assign decode_select = decode_valid ? 128'd1 << decode_handle : 128'd0;
 
   for (genvar slot = 0; slot < 64; slot++) begin : updates
     assign bypass_mark0[slot] = bypass_taken & ~bypass_beat & bypass_select[slot];

@@ -65,7 +65,7 @@ if {$level eq "iecc"} {
   }
   set supplies {VDD VSS VDD_SW}
 } else {
-  set top_layer M5
+  set top_layer M6
   set pin_sides {
     * {south M5}
   }

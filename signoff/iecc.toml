@@ -47,6 +47,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched by the flow"
 
+# Lockup latch of the scan chain that passes from the core tree to the AXI4-Lite tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch, open while the core clock is low, holds the last core flop's shift data for half a cycle where chain 13 enters the axi_clk flops"
+
 # Asynchronous resets, each released through its own synchronizer
 [[crossing]]
 scheme = "reset"

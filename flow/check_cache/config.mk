@@ -42,9 +42,10 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 1.08 1.08
 export PWR_NETS_VOLTAGES = VDD_SW 0.63
 
-# Signals stay at M5 and below, under the M6 supply straps
+# Signals route on M2 to M6. With M5 as the top layer, M2 and M4 were the only horizontal layers, and both are
+# blocked over the memories, so the buses from the south pins to the channels overflowed in global routing.
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M5
+export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
@@ -56,7 +57,6 @@ export SCAN_EXCLUDE ?=
 # Clock tree and timing repair after it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 10
 
 # Connect the supply pins of the buffers that repair adds after placement
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LEVEL_DIR)/setup.tcl

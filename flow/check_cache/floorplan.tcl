@@ -15,16 +15,19 @@ lassign [macro_size $tag] tag_width tag_height
 
 # Size the strip
 # Each pair of banks faces a channel that holds its local logic. The tag macro faces one of its own at the west
-# end, and the word mux and the write queue run in a band along the south edge, where the pins are.
+# end, and the word mux and the write queue run in a band along the south edge, where the pins are. The tag's
+# channel is wider, because its read and write data both turn down it to the lookup logic, where the pair
+# channels share the data of two banks. At 6.48 um it overflowed in global routing.
 set margin 1.08
 set channel 6.48
+set tag_channel 10.8
 set pair_gap 2.16
 set row_height 0.27
 set site_width 0.054
 set density 0.55
-set strip_width [expr {$tag_width + $channel + 4 * (2 * $bank_width + $channel) + 3 * $pair_gap}]
+set strip_width [expr {$tag_width + $tag_channel + 4 * (2 * $bank_width + $channel) + 3 * $pair_gap}]
 set cell_area [standard_cell_area]
-set channel_area [expr {5 * $channel * $bank_height + $tag_width * ($bank_height - $tag_height)}]
+set channel_area [expr {($tag_channel + 4 * $channel) * $bank_height + $tag_width * ($bank_height - $tag_height)}]
 set band_height [expr {max(6.0, ($cell_area / $density - $channel_area) / $strip_width)}]
 set band_height [expr {ceil($band_height / $row_height) * $row_height}]
 set die_width [expr {ceil((2 * $margin + $strip_width) / $site_width) * $site_width}]
@@ -42,23 +45,46 @@ source $::env(MAKE_TRACKS)
 set macro_y [expr {$die_height - $margin - $row_height - $bank_height}]
 set x $margin
 place_macro -macro_name [$tag getName] -location [list $x $macro_y] -orientation MY
-set x [expr {$x + $tag_width + $channel}]
+set x [expr {$x + $tag_width + $tag_channel}]
 
-# Place the banks in four mirrored pairs, pins facing the channel inside each pair
-foreach {west east} [lmap bank $banks {$bank getName}] {
-  place_macro -macro_name $west -location [list $x $macro_y] -orientation MY
+# Place the banks in four mirrored pairs, pins facing the channel inside each pair. Bank j pairs with bank j + 4,
+# because a fill writes the same 64 bits of fill_data to both, on its first and second beat.
+set pairs {}
+foreach west {0 1 2 3} {
+  set east [expr {$west + 4}]
+  set west_x $x
+  place_macro -macro_name [[lindex $banks $west] getName] -location [list $x $macro_y] -orientation MY
   set x [expr {$x + $bank_width + $channel}]
-  place_macro -macro_name $east -location [list $x $macro_y] -orientation R0
+  place_macro -macro_name [[lindex $banks $east] getName] -location [list $x $macro_y] -orientation R0
   set x [expr {$x + $bank_width + $pair_gap}]
+  lappend pairs [list $west_x [expr {$x - $pair_gap}]]
 }
 
-# Place the pins on the south edge, west to east in the order of the units above them
-place_pin_groups bottom $margin [expr {$die_width - $margin}] M5 {
+# Place the pins on the south edge: lookup and control under the tag macro, each pair's 64 bits of fill_data under
+# it, and the fill control, update, read and check pins beside them in the order of the units that take them
+proc bit_names {bus from to} {
+  set names {}
+  for {set bit $from} {$bit <= $to} {incr bit} {
+    lappend names [format {%s\[%d\]} $bus $bit]
+  }
+  return $names
+}
+place_pin_groups bottom $margin [lindex $pairs 0 0] M5 {
   lookup {lookup_valid lookup_write lookup_set* lookup_tag* lookup_block result_*}
   control {clk reset invalidate idle pin_query_* scan_*}
-  fill {fill_*}
-  update {update_*}
-  bank {bank_read_* bank_check*}
+}
+foreach pair $pairs index {0 1 2 3} extra {
+  {fill_control {fill_ready fill_valid fill_beat fill_set* fill_tag*}}
+  {update {update_*}}
+  {}
+  {bank {bank_read_* bank_check*}}
+} {
+  lassign $pair from to
+  if {$index == 3} {
+    set to [expr {$die_width - $margin}]
+  }
+  place_pin_groups bottom $from $to M5 [list fill_$index [bit_names fill_data [expr {64 * $index}] \
+    [expr {64 * $index + 63}]] {*}$extra]
 }
 
 # Replace the flops by scan flops

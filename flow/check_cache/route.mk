@@ -4,5 +4,9 @@
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_pins.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
+# Repair hold to 5 ps beyond the sign-off uncertainty. The memories' 50 ps hold time on every input makes each ps
+# of margin cost about 600 buffers here.
+export HOLD_SLACK_MARGIN = 5
+
 # The memories have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*

@@ -32,11 +32,12 @@ proc detach_memory_clocks {pins} {
   puts "Clock: [llength $::detached_clocks] memory clock pins detached before the tree"
 }
 
-# Give each detached pin a clock buffer of its own beside it, driven from the branch a given number of buffer levels
-# above the nearest flop that shared its clock. The memory's own buffer and its longer input wire then take the
-# place of the levels skipped, so that the memory sees about the flops' arrival.
-proc hang_memory_clocks {levels} {
+# Give each detached pin a clock buffer of its own, driven from the branch a given number of buffer levels above the
+# nearest flop that shared its clock and placed at that branch's driver. The new buffer and its wire to the memory
+# take the place of the levels skipped, so that the memory sees about the arrival of the flops around it.
+proc hang_memory_clocks {levels master_name} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
   set index 0
   foreach entry $::detached_clocks {
     lassign $entry inst_name pin_name root flops
@@ -46,7 +47,7 @@ proc hang_memory_clocks {levels} {
       error "hang_memory_clocks: $inst_name/$pin_name has no shape"
     }
 
-    # Find the nearest flop and its leaf buffer
+    # Find the nearest flop, and the branch above its leaf
     set best ""
     set best_distance 0
     foreach name $flops {
@@ -59,7 +60,6 @@ proc hang_memory_clocks {levels} {
       }
     }
     set branch [[$best findITerm CLK] getNet]
-    set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
     for {set level 0} {$level < $levels} {incr level} {
       foreach load [$branch getITerms] {
         set driver [$load getInst]
@@ -69,12 +69,18 @@ proc hang_memory_clocks {levels} {
         }
       }
     }
+    set location [list $pin_x $pin_y]
+    foreach load [$branch getITerms] {
+      if {[$load isOutputSignal]} {
+        set location [[$load getInst] getLocation]
+      }
+    }
 
-    # Add the memory's own buffer at its pin
+    # Add the memory's own buffer at the branch's driver
     set net [odb::dbNet_create $block "clknet_memory_$index"]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $master "clkbuf_memory_$index"]
-    $buffer setLocation $pin_x $pin_y
+    $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $branch
     [$buffer findITerm Y] connect $net
