@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include scripts/gatesim.mk
+include scripts/measure.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
@@ -63,7 +64,7 @@ ci-early: ci-flow
 
 # Build both levels to GDS, then run the sign-off command on each and the project's own checks. Every step runs,
 # and the target fails at the end if any of them failed.
-PROJECT_CHECKS = gatesim gatesim-broken
+PROJECT_CHECKS = gatesim gatesim-broken measure measure-faults
 SIGNOFF_STEPS = signoff-check_cache signoff-iecc $(PROJECT_CHECKS)
 
 signoff: final-check_cache abstract-check_cache final-iecc

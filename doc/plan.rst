@@ -426,11 +426,14 @@ The check-line cache sits in a strip against the north edge, and the reorder mac
 Partition
 ---------
 
-The partition is drawn tight around its content. Its eight banks stand in one row of four mirrored pairs. Each pair
-faces a channel that holds its local logic, and the tag macro at the west end faces a channel of its own. The word
-select, the fill unit and the bank write queue run in a band along the south edge, where the partition's signal pins
-are. The flow computes the outline from the synthesized cell area. With the floorplan's current settings (edge
-margin 1.08 um, channels 8.1 um, 2.16 um between pairs, a south band of at least 6 um), the first estimate is:
+The partition is drawn tight around its content. Its eight banks stand in one row of four mirrored pairs. Bank j
+pairs with bank j + 4, because a fill writes the same 64 bits of ``fill_data`` to both (the first beat to bank j,
+the second to bank j + 4), and those 64 pins sit under their pair. Each pair faces a channel that holds its local
+logic, and the tag macro at the west end faces a wider channel of its own, down which both its read and its write
+data turn. The word select, the fill unit and the bank write queue run in a band along the south edge, where the
+partition's signal pins are. The flow computes the outline from the synthesized cell area. With the floorplan's
+current settings (edge margin 1.08 um, pair channels 6.48 um, tag channel 10.8 um, 2.16 um between pairs, a south
+band of at least 6 um), the first estimate is:
 
 .. list-table::
    :header-rows: 1
@@ -443,18 +446,18 @@ margin 1.08 um, channels 8.1 um, 2.16 um between pairs, a south band of at least
    * - Tag macro area
      - 16.72 x 21.6 = 361.2 um2
    * - Strip width
-     - 16.72 + 8.1 + 4 x (2 x 16.72 + 8.1) + 3 x 2.16 + 2 x 1.08 = 199.6 um
+     - 16.72 + 10.8 + 4 x (2 x 16.72 + 6.48) + 3 x 2.16 + 2 x 1.08 = 195.9 um
    * - Channel area
-     - 5 x 8.1 x 42.0 + 16.72 x (42.0 - 21.6) = 2,042 um2
+     - (10.8 + 4 x 6.48) x 42.0 + 16.72 x (42.0 - 21.6) = 1,883 um2
    * - South band
      - 6 um, rounded up to 23 rows (6.21 um). The band stays at this minimum while the cells fit the channels and
-       the band at 55% density, that is up to 0.55 x (2,042 + 6 x 197.5) = 1,775 um2 of cells.
+       the band at 55% density, that is up to 0.55 x (1,883 + 6 x 193.7) = 1,675 um2 of cells.
    * - Strip height
      - 42.0 + 6.21 + 2 x 1.08 = 50.37 um, 187 rows (50.49 um)
    * - Outline
-     - 199.6 x 50.5 um = 10,080 um2
+     - 195.9 x 50.5 um = 9,890 um2
    * - Content
-     - 5,979 um2 of macros and about 1,000 um2 of cells (estimate), 69% of the outline
+     - 5,979 um2 of macros and about 1,000 um2 of cells (estimate), 70% of the outline
 
 Outline and utilization
 -----------------------
@@ -591,9 +594,15 @@ Each level's tree is built by the flow's tree builder after placement, from thes
   in LVT, and its wires are estimated on M5 (the platform's average resistance for all layers is about 2.7 times
   M5's). Clock nets are routed on M4 and above.
 * Every clock gate drives a subtree of its own, and the gate itself is a sink of the tree above it.
-* The memories' clock pins are taken off the net before the tree is built, and afterwards each is connected to the
-  leaf net of the nearest flop that shared its clock. The builder would otherwise put the memories on a macro tree
-  of their own, which clocks them well before the flops around them and calls for many hold buffers on their pins.
+* The memories' clock pins are taken off the net before the tree is built. The builder would otherwise put them on
+  a macro tree of their own, which clocks them well before the flops around them. Afterwards each memory gets a
+  ``BUFx12f`` of its own, driven from the tree three buffer levels above the nearest flop that shared its clock
+  and placed at that branch's driver. The new buffer and its wire to the memory take the place of the levels
+  skipped, so the memory sees about the arrival of the flops around it. Hung directly on a leaf net, a bank clock
+  arrived 142 ps after the flops that write it, and hold repair ran out of buffers.
+* Hold is repaired with the ``HB`` delay cells, which the platform otherwise bars. Every memory input has a 50 ps
+  hold time, and every input port needs delay for the skew of its registers past the mean arrival, so plain
+  buffers alone did not fit in the channels beside the memories.
 * The partition's ``clk`` pin stays on the builder's macro tree. The partition's Liberty view gives its internal
   insertion delay, and the builder drives the pin that much earlier, so that the registers inside the partition see
   about the same arrival as the top's registers.

@@ -323,8 +323,8 @@ if {$level eq "iecc"} {
   }
   set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
   set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-  check utilization [expr {abs($utilization - 54) <= 2}] \
-    [format "%.1f%% at synthesis (cells %.0f um2, macros and partition %.0f um2, core %.0f um2), target 54 +- 2" \
+  check utilization [expr {abs($utilization - 54) <= 1}] \
+    [format "%.1f%% at synthesis (cells %.0f um2, macros and partition %.0f um2, core %.0f um2), target 54 +- 1" \
       $utilization $cell_area $macro_area $core_area]
   set placed_area 0.0
   foreach inst [$block getInsts] {
