@@ -48,8 +48,8 @@ ci-signoff: ci-sources gatesim-rtl
 
 ci-sources:
 	@for level in $(LEVELS); do \
-	  echo "[ci] signoff $$level: lock, design, bench, mutants"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	  echo "[ci] signoff $$level: lock, design, bench, coverage, mutants"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci-$$level || exit 1; \
 	done
 

@@ -71,3 +71,10 @@ set_input_delay {*}$core -max 500 [get_ports {reset invalidate}]
 set_input_delay {*}$core -min 0 [get_ports {reset invalidate}]
 set_output_delay {*}$core -max 500 [get_ports idle]
 set_output_delay {*}$core -min 0 [get_ports idle]
+
+# Scan data, budgeted as the other registered ports. The chains hold still in this mode, but their end flops keep
+# a bound.
+set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -69,3 +69,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched by the flow"
+
+# Memory power for the workload, from the specification's estimate for an active macro
+[power]
+macro_mw = { fakeram_256x64 = 3.0, fakeram7_128x64 = 2.0 }

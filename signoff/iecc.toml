@@ -59,3 +59,7 @@ scheme = "reset"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["func_on", "func_off"]
 reason = "board resets, asserted asynchronously and released through two-flop synchronizers"
+
+# Register file power for the workload, from the specification's estimate for a macro with both ports busy
+[power]
+macro_mw = { fakeregfile_128x64 = 3.5 }
