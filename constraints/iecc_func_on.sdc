@@ -96,8 +96,9 @@ set_output_delay {*}$core -min 0 [get_ports pwr_off_ack]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Scan data carries nothing in functional mode, where the chains hold still and the tester's inputs are
-# unrelated to the core clock: the inputs only need a bound, and the outputs are not timed.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan data, budgeted as the other registered ports. The chains hold still in this mode, but the stitched chains'
+# first and last flops keep a bound.
+set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -100,17 +100,18 @@ abstract-check_cache: $(view_target_$(VIEW_STAGE))
 	$(call run_stage,check_cache,abstract_typ,$(call stamp,check_cache,abstract_fast),do-generate_abstract, \
 	  $(call results,check_cache)/check_cache_typ.lib,ABSTRACT_SOURCE=$(VIEW) CORNERS=typ)
 
-# Top level. Synthesis reads only the partition's ports from its views, which the RTL fixes, and the floorplan
-# only its outline and pins, which its floorplan fixes, so neither reruns when the partition's timing changes.
+# Top level. Synthesis reads the partition's ports and outline from its LEF into the database, and the floorplan
+# places it, so neither reruns when only the partition's timing views change.
 # PARTITION_STAGE= (empty) runs the top alone on the partition's views as they stand
 PARTITION_STAGE ?= abstract-check_cache
 
 synth-iecc: $(PARTITION_STAGE)
 	$(call run_stage,iecc,synth,$(RTL_FILES) $(PROJECT_ROOT)/flow/iecc/config.mk \
-	  $(PROJECT_ROOT)/constraints/iecc_flow.sdc,$(SYNTH_STEPS),$(call results,iecc)/1_synth.odb)
+	  $(PROJECT_ROOT)/constraints/iecc_flow.sdc $(call results,check_cache)/check_cache.lef,$(SYNTH_STEPS), \
+	  $(call results,iecc)/1_synth.odb)
 
 floorplan-iecc: synth-iecc
-	$(call run_stage,iecc,floorplan,$(call stamp,iecc,synth) $(call stamp,check_cache,floorplan) $(call level_files,iecc) \
+	$(call run_stage,iecc,floorplan,$(call stamp,iecc,synth) $(call level_files,iecc) \
 	  $(PROJECT_ROOT)/flow/iecc/floorplan.tcl $(PROJECT_ROOT)/flow/iecc/taps.tcl $(PROJECT_ROOT)/flow/iecc/pdn.tcl,$(FLOORPLAN_STEPS), \
 	  $(call results,iecc)/2_floorplan.odb)
 

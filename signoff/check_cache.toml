@@ -51,6 +51,15 @@ output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
+# Scan data in the functional mode, budgeted as the other registered ports
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func_on"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]

@@ -20,6 +20,15 @@ sdc = ["constraints/iecc_func_off.sdc"]
 name = "scan_shift"
 sdc = ["constraints/iecc_scan_shift.sdc"]
 
+# Scan data in the functional modes, budgeted as the other registered ports
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func_on", "func_off"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 # Memories with the project's own simulation models
 [[macro]]
 name = "fakeram_256x64"

@@ -62,7 +62,6 @@ export SCAN_EXCLUDE ?= *reset_sync.first_stage *reset_sync.second_stage
 # Clock tree and timing repair after it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 10
 
 # Connect the supply pins of the buffers that repair adds after placement
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LEVEL_DIR)/setup.tcl

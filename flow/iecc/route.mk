@@ -4,6 +4,15 @@
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_pins.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
+# Repair hold to 5 ps beyond the sign-off uncertainty, as in the partition
+export HOLD_SLACK_MARGIN = 5
+
+# Repair setup on the worst tenth of the failing endpoints, and leave out the repair after global routing. The
+# repair after the tree spent 25 minutes on 232 endpoints behind the cycle-0 slot read and the clock-gate enables,
+# with WNS stuck at -74.9 ps, and global routing would repeat it.
+export TNS_END_PERCENT = 10
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Give M8 and M9 their resistance again before the final report's drop analysis
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/setup.tcl
 
