@@ -145,6 +145,8 @@ abstract-iecc: final-iecc
 	  $(call results,iecc)/iecc_typ.lib,ABSTRACT_SOURCE=6_9_view CORNERS=typ)
 
 # Clock tree, routing and finishing. Stages from the tree on also depend on the partition's timing views.
+# Detailed routing of the top, the longest stage, takes its own thread count.
+ROUTE_CORES_iecc ?= 14
 CTS_STEPS = do-cts
 GRT_STEPS = do-5_1_grt
 ROUTE_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -163,7 +165,7 @@ grt-$(1): cts-$(1)
 	$$(call run_stage,$(1),grt,$$(call stamp,$(1),cts) $$(call late_files,$(1)),$$(GRT_STEPS),$$(call results,$(1))/5_1_grt.odb)
 
 route-$(1): grt-$(1)
-	$$(call run_stage,$(1),route,$$(call stamp,$(1),grt) $$(call late_files,$(1)),$$(ROUTE_STEPS),$$(call results,$(1))/5_route.odb)
+	$$(call run_stage,$(1),route,$$(call stamp,$(1),grt) $$(call late_files,$(1)),$$(ROUTE_STEPS),$$(call results,$(1))/5_route.odb,$$(if $$(ROUTE_CORES_$(1)),NUM_CORES=$$(ROUTE_CORES_$(1))))
 
 final-$(1): route-$(1)
 	$$(call run_stage,$(1),final,$$(call stamp,$(1),route) $$(call late_files,$(1)),$$(FINAL_STEPS),$$(call results,$(1))/6_final.gds)

@@ -79,3 +79,41 @@ Global route run 4
 
 Global routing finished without overflow in 162 s, at 28% usage over M2 to M6 and 124,465 um of wire. After the
 repair that follows it, setup was -6.2 ps (three clock-gate enables in the write queue) and hold +5.1 ps.
+
+Detailed routing and sign-off
+-----------------------------
+
+Detailed routing took 27 minutes on 8 threads and ended with no violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+
+The partition's views were then written from the final database, one corner a session. A whole sign-off run
+(``signoff run signoff/check_cache.toml --record``, commit f7f1326 with the scan port budgets added) passed 24
+checks, among them placement, grid, routing, DRC, LVS, equivalence, RTL match, structure, crossings, gate-level
+simulation, coverage, mutants, power and clocks. Three stay open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+   * - slack
+     - setup -12.1 ps at SS (6 endpoints, ``bank_read_valid`` to a bank address), hold -18.3 ps at FF (9 endpoints,
+       ``bank_read_row`` to a bank address)
+     - 0
+   * - electrical
+     - 4 pins over the slew limit at SS, worst 327.5 ps
+     - 320 ps
+   * - ir
+     - 0.70% on VDD_SW and 0.66% on VSS, at the memory clock buffers in the pair channels
+     - 0.6% (the partition's share)
+
+The cells are 9,720 without fill and taps (2,749 of them timing repair buffers, most of them hold delay cells), and
+power on the workload is 50.7 mW. Two mutants survive: ``cache_fill_unit.sv:144`` (the abort on a matching write in
+the fill's accept cycle, stuck at 0) and ``cache_write_queue.sv:153`` (``head_from_fill`` stuck at 1 in the
+ring's fill flag). Neither has a better test yet. ``runs/signoff.csv`` holds this run's figures, written by the
+sign-off command's ``--record``.
+
+What was not run: a routed ECO for the slack and slew misses, and a denser grid for the drop.

@@ -75,3 +75,25 @@ each run is in the file named in the first column.
      - not routed
      - 71,824
      - 37,923
+   * - `partition routing <2026-12-20-partition-routing.rst>`_
+     - f7f1326
+     - check_cache
+     - GDS, whole sign-off run
+     - -12.1 (extracted)
+     - -0.04
+     - -18.3 (extracted)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 9,720 and 1,758 taps
+     - 9,942 (die)
+   * - `first routing <2026-12-20-first-routing.rst>`_
+     - c34529f
+     - iecc
+     - global routing (overflow)
+     - -99.1 (after the tree, estimate)
+     - -15.96
+     - -145 (after the tree, estimate)
+     - 7,230 after 5 extra iterations
+     - not routed
+     - 82,368 after the tree
+     - 38,370 (core)
