@@ -50,8 +50,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement. Timing-driven global placement aborts here in OpenSTA's required-time search (an out-of-bounds
-# Delay vector, an open upstream bug), so the top is placed for wire length and repaired after it.
-export PLACE_DENSITY = 0.62
+# Delay vector, an open upstream bug), so the top is placed for wire length and repaired after it. At a density
+# of 0.62 the cells packed around the reorder macros, and global routing overflowed there, while the east of the
+# south half stayed half empty.
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 
 # Scan: both stages of the reset synchronizers stay off the chains, since ASAP7 has no scan flop with an
