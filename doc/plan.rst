@@ -612,6 +612,9 @@ Each level's tree is built by the flow's tree builder after placement, from thes
   their clock. The builder balances all sinks of a tree to one target, so this holds while the tree's skew does.
 * After the tree the constraints are read again with the tree marked as built, so that the port budgets count from
   the mean arrival at the registers, and only then are setup and hold repaired.
+* The flow repairs in one session with the slow and fast corners loaded, in which ``axi_clk`` takes the slow
+  corner's latency up to its divider at the fast corner too. The flow therefore leaves hold between ``clk`` and
+  ``axi_clk`` to sign-off, which times one corner at a time.
 
 Timing budgets
 ==============
