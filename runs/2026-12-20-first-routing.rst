@@ -145,3 +145,28 @@ and only the partition's outputs are forced unknown, not its flops and memories.
 
 What was not run: detailed routing and everything after it at the top, flat timing, port skew and IR at 1.25 times
 peak on real figures, and the hand-off views of the top (``make views``).
+
+Global route run 2: placement density 0.55
+------------------------------------------
+
+The layout picture of the clock-tree database showed the cells packed around the reorder macros and the centre of
+the south half, with the east of the south half half empty. The placement density went from 0.62 to 0.55
+(commit 12cd9c0), and the top was placed, given its tree and globally routed again on the same floorplan. The
+cells now spread over the whole south half (58.9% utilization as placed, as before). After the tree the flow read
+setup -148.2 ps (58 endpoints left, the same slot-read paths, now longer) and hold -234.3 ps on the register block's
+``axi_clk`` inputs.
+
+Global routing again did not converge, but after five extra iterations the overflow was 4,517 in 2,449 gcells,
+against 7,230 in 3,654 at 0.62. The vertical overflow under the partition was gone, and what is left is horizontal,
+between x = 120 and 200 um and y = 0 and 80 um::
+
+    fill_data[]                                              1223
+    u_reorder_buffer.response.return_data[]                   774
+    clknet_0_u_check_sequencer.slots.slots[].slot_clock       733
+    u_reorder_buffer.macros[].bank.read_data[]                622
+    u_check_sequencer.address_block[]                         562
+
+Spreading the cells helped, and the rest is the floorplan: the fill data from the east ``dp_rd`` pins to the
+partition and the reorder read data to the west response pins cross each other at the east reorder pair, whose
+macros block M2 and M4 over 33.6 um of height. The next pass moves the reorder pairs out of the path of those
+buses, and is judged again at global routing.

@@ -116,4 +116,6 @@ the fill's accept cycle, stuck at 0) and ``cache_write_queue.sv:153`` (``head_fr
 ring's fill flag). Neither has a better test yet. ``runs/signoff.csv`` holds this run's figures, written by the
 sign-off command's ``--record``.
 
-What was not run: a routed ECO for the slack and slew misses, and a denser grid for the drop.
+Both worst drop points are memory clock buffers (``BUFx12f``), which switch every cycle into a memory's 25 fF
+clock pin and its wire. What was not run: a routed ECO for the slack and slew misses, and a denser grid or smaller
+memory clock buffers for the drop.

@@ -97,3 +97,14 @@ each run is in the file named in the first column.
      - not routed
      - 82,368 after the tree
      - 38,370 (core)
+   * - `first routing <2026-12-20-first-routing.rst>`_, density 0.55
+     - 12cd9c0
+     - iecc
+     - global routing (overflow)
+     - -148.2 (after the tree, estimate)
+     - -17.04
+     - -234.3 (after the tree, estimate)
+     - 4,517 after 5 extra iterations
+     - not routed
+     - not counted
+     - 38,370 (core)
