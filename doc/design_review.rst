@@ -251,7 +251,9 @@ first routing. They were reviewed in the same way, against the requirements and 
      - serious
      - None yet in the flow. Sign-off times hold at the fast corner alone in both functional modes; a miss there is
        listed with its figure.
-     - Sign-off timing of the routed top (``func_on``, ``func_off``, fast corner)
+     - Sign-off timing of the routed top (``func_on``, ``func_off``, fast corner). First run (third routing, on a
+       route of one router iteration): hold at FF misses on 11 endpoints, worst -5.6 ps on a scan-in pin within
+       ``clk``; the per-endpoint list was not read, so whether a path between the clocks is among them is not known
      - open
    * - F2
      - In ``scan_shift`` the ``axi_clk`` mux takes ``scan_clk`` straight from its port, so the ``axi_clk`` registers

@@ -119,3 +119,14 @@ each run is in the file named in the first column.
      - 46,672 (router, after its first iteration)
      - 83,553 placed, with taps
      - 38,370 (core)
+   * - `third routing <2026-12-20-third-routing.rst>`_
+     - 2eb4379
+     - iecc
+     - GDS and sign-off, on a detailed route stopped after the router's first iteration
+     - -72.6 (sign-off, func_on, SS)
+     - -3.05
+     - -19.5 at SS, -5.6 at FF (sign-off)
+     - 0 after 6 extra iterations
+     - 45,488 (router, after its first iteration); 33,229 in sign-off
+     - 83,161 placed, with taps, before fill
+     - 38,370 (core)
