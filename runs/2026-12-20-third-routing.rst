@@ -219,8 +219,9 @@ landing, and were not repeated here.
      - lvs (608 s)
      - open: 2,362 shorts, VDD to VSS among them
    * -
-     - drc
-     - not finished when this record was written: the deck was still running on the top's GDS
+     - drc (3,435 s)
+     - open: 1,155 violations of 16 rules (M4 bends 310, M4 spacing 582, V4 spacing 134, M5 spacing 38, the rest
+       under 30 each)
    * - ``--only gatesim``
      - gatesim (1,239 s)
      - pass: the bench on the synthesized and the final netlist
