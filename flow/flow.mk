@@ -106,7 +106,7 @@ abstract-check_cache: $(view_target_$(VIEW_STAGE))
 PARTITION_STAGE ?= abstract-check_cache
 
 synth-iecc: $(PARTITION_STAGE)
-	$(call run_stage,iecc,synth,$(RTL_FILES) $(PROJECT_ROOT)/flow/iecc/config.mk \
+	$(call run_stage,iecc,synth,$(RTL_FILES) $(PROJECT_ROOT)/flow/iecc/config.mk $(PROJECT_ROOT)/flow/iecc/synth_memories.tcl \
 	  $(PROJECT_ROOT)/constraints/iecc_flow.sdc $(call results,check_cache)/check_cache.lef,$(SYNTH_STEPS), \
 	  $(call results,iecc)/1_synth.odb)
 

@@ -23,6 +23,7 @@ export ASAP7_USE_VT = LVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/synth_memories.tcl
 
 # Timing corners for repair; the register files have one view, used at both
 export CORNERS = slow fast
