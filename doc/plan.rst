@@ -602,10 +602,14 @@ Each level's tree is built by the flow's tree builder after placement, from thes
 * Every clock gate drives a subtree of its own, and the gate itself is a sink of the tree above it.
 * The memories' clock pins are taken off the net before the tree is built. The builder would otherwise put them on
   a macro tree of their own, which clocks them well before the flops around them. Afterwards each memory gets a
-  ``BUFx12f`` of its own, driven from the tree three buffer levels above the nearest flop that shared its clock
-  and placed at that branch's driver. The new buffer and its wire to the memory take the place of the levels
-  skipped, so the memory sees about the arrival of the flops around it. Hung directly on a leaf net, a bank clock
-  arrived 142 ps after the flops that write it, and hold repair ran out of buffers.
+  ``BUFx12f`` of its own just outside the edge that holds its clock pin. It is driven from the leaf of the nearest
+  flop that shared its clock, or from a branch above that leaf, whichever brings the memory's arrival at the slow
+  corner nearest the registers' mean. A branch whose driver lies more than 60 um away drives a second ``BUFx12f``
+  at that driver, which then drives the memory's buffer, so that the long wire does not load the tree. A bank
+  hung directly on a leaf net arrived 142 ps after the flops that write it, and hold repair ran out of buffers.
+  With the buffer at the driver of a branch three levels up instead, the partition's banks hung on the root
+  through wires of up to 100 um, and at global route the furthest bank's clock arrived at 406 ps at the slow
+  corner, with 326 ps of slew, against the registers' 320 ps.
 * Hold is repaired with the ``HB`` delay cells, which the platform otherwise bars. Every memory input has a 50 ps
   hold time, and every input port needs delay for the skew of its registers past the mean arrival, so plain
   buffers alone did not fit in the channels beside the memories.

@@ -1,7 +1,7 @@
 # Check-line cache timing after the clock tree
 
 # Hang the memories on the register tree
-hang_memory_clocks 3 BUFx12f_ASAP7_75t_L
+hang_memory_clocks BUFx12f_ASAP7_75t_L clk slow
 
 # Budget the ports against the built tree, then repair
 set ::clock_tree_built 1

@@ -8,5 +8,11 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # of margin cost about 600 buffers here.
 export HOLD_SLACK_MARGIN = 5
 
+# Reach routing with setup and slew to spare. Extracted routes read setup 12.6 ps and 25.0 ps worse than the global
+# routes that the repair had met (the fourth and fifth routings), and a repair on the routes themselves routes the
+# partition again and moves the paths it did not repair. The margins hold for every repair from placement on.
+export SETUP_SLACK_MARGIN = 35
+export SLEW_MARGIN = 15
+
 # The memories have no layout of their own
 export GDS_ALLOW_EMPTY = fake.*

@@ -7,7 +7,7 @@ source $::env(PROJECT_ROOT)/flow/lib/floorplan.tcl
 # core clock's
 set partition_view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *check_cache_slow.lib]
 hang_block_clock [[lindex [macro_instances check_cache] 0] getName] clk clk slow [block_clock_latency $partition_view]
-hang_memory_clocks 3 BUFx12f_ASAP7_75t_L
+hang_memory_clocks BUFx12f_ASAP7_75t_L clk slow
 advance_divider_clock {u_clock_divider.phase*} clk axi_clk slow
 
 # Join the AXI4-Lite mux's test input to the divider's branch. In shift it then clocks the axi_clk registers with

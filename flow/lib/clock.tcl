@@ -32,64 +32,152 @@ proc detach_memory_clocks {pins} {
   puts "Clock: [llength $::detached_clocks] memory clock pins detached before the tree"
 }
 
-# Give each detached pin a clock buffer of its own, driven from the branch a given number of buffer levels above the
-# nearest flop that shared its clock and placed at that branch's driver. The new buffer and its wire to the memory
-# take the place of the levels skipped, so that the memory sees about the arrival of the flops around it.
-proc hang_memory_clocks {levels master_name} {
+# Give each detached pin a clock buffer of its own beside the pin, driven from the nearest flop's leaf or a branch
+# above it, whichever brings the memory's arrival nearest the registers' mean. With the buffer at the driver of a
+# branch three levels up instead, the partition's memories hung on the root through wires of up to 100 um, and at
+# global route the furthest bank's clock arrived at 406 ps with 326 ps of slew, against the registers' 320 ps.
+proc hang_memory_clocks {master_name clock corner} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  estimate_parasitics -placement
+  set mean [mean_register_latency $clock $corner]
+  set gap [ord::microns_to_dbu 1.0]
+  set memories {}
   set index 0
   foreach entry $::detached_clocks {
     lassign $entry inst_name pin_name root flops
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
     lassign [$iterm getAvgXY] found pin_x pin_y
     if {!$found} {
       error "hang_memory_clocks: $inst_name/$pin_name has no shape"
     }
-
-    # Find the nearest flop, and the branch above its leaf
-    set best ""
-    set best_distance 0
-    foreach name $flops {
-      set flop [$block findInst $name]
-      lassign [[$flop findITerm CLK] getAvgXY] found x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $flop
-        set best_distance $distance
-      }
-    }
-    set branch [[$best findITerm CLK] getNet]
-    for {set level 0} {$level < $levels} {incr level} {
-      foreach load [$branch getITerms] {
-        set driver [$load getInst]
-        if {[$load isOutputSignal] && [regexp {^BUF} [[$driver getMaster] getName]]} {
-          set branch [[$driver findITerm A] getNet]
-          break
-        }
-      }
-    }
-    set location [list $pin_x $pin_y]
-    foreach load [$branch getITerms] {
-      if {[$load isOutputSignal]} {
-        set location [[$load getInst] getLocation]
-      }
+    set pin [get_pins -quiet $inst_name/$pin_name]
+    if {[llength $pin] != 1} {
+      error "hang_memory_clocks: the timer does not find $inst_name/$pin_name"
     }
 
-    # Add the memory's own buffer at the branch's driver
+    # Place the memory's own buffer just outside the edge that holds its clock pin
+    set box [$inst getBBox]
+    set edges [list \
+      [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $gap - [$master getWidth]}] $pin_y] \
+      [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $gap}] $pin_y] \
+      [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $gap - [$master getHeight]}]] \
+      [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
     set net [odb::dbNet_create $block "clknet_memory_$index"]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $master "clkbuf_memory_$index"]
-    $buffer setLocation {*}$location
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $branch
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    puts [format "Clock: %s/%s on %s from %s, beside %s at %.1f um" $inst_name $pin_name [$buffer getName] \
-      [$branch getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+
+    set best ""
+    set best_distance 0
+    foreach name $flops {
+      lassign [[[$block findInst $name] findITerm CLK] getAvgXY] found flop_x flop_y
+      set flop_distance [expr {abs($flop_x - $pin_x) + abs($flop_y - $pin_y)}]
+      if {$best eq "" || $flop_distance < $best_distance} {
+        set best [$block findInst $name]
+        set best_distance $flop_distance
+      }
+    }
+    # The nearest flop's leaf and every branch above it up to the clock port's net. A branch whose driver lies
+    # more than 60 um from the memory feeds it through a second buffer at that driver, so that the long wire hangs
+    # behind a buffer of its own and does not slow the tree.
+    set branches [list [list [[$best findITerm CLK] getNet] 0]]
+    set reach [ord::microns_to_dbu 60.0]
+    set branch [lindex $branches 0 0]
+    while {1} {
+      lassign [clock_net_above $branch 1] branch climbed
+      set driver [net_driver $branch]
+      if {!$climbed || $driver eq ""} {
+        break
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      lappend branches [list $branch [expr {abs($driver_x - $x) + abs($driver_y - $y) > $reach}]]
+    }
+    set feed [odb::dbNet_create $block "clknet_memory_feed_$index"]
+    $feed setSigType CLOCK
+    set feeder [odb::dbInst_create $block $master "clkbuf_memory_feed_$index"]
+    $feeder setLocation $x $y
+    $feeder setPlacementStatus PLACED
+    lappend memories [list $buffer $feeder $feed $pin $branches]
     incr index
   }
+
+  # Time every memory on its branches one level at a time, and keep the branch whose arrival comes nearest the
+  # registers' mean
+  set arrivals [dict create]
+  for {set level 0} {1} {incr level} {
+    set tried 0
+    foreach memory $memories {
+      lassign $memory buffer feeder feed pin branches
+      if {$level < [llength $branches]} {
+        hang_memory_buffer $buffer $feeder $feed {*}[lindex $branches $level]
+        incr tried
+      }
+    }
+    if {!$tried} {
+      break
+    }
+    sta::network_changed_non_sdc
+    estimate_parasitics -placement
+    foreach memory $memories {
+      lassign $memory buffer feeder feed pin branches
+      if {$level < [llength $branches]} {
+        set arrival [clock_latency $pin $clock $corner]
+        if {$arrival ne ""} {
+          dict set arrivals [$buffer getName] $level $arrival
+        }
+      }
+    }
+  }
+  foreach memory $memories {
+    lassign $memory buffer feeder feed pin branches
+    if {![dict exists $arrivals [$buffer getName]]} {
+      error "hang_memory_clocks: $clock does not reach [get_full_name $pin] from any branch"
+    }
+    set chosen ""
+    dict for {level arrival} [dict get $arrivals [$buffer getName]] {
+      set error [expr {abs($arrival - $mean)}]
+      if {$chosen eq "" || $error < $chosen_error} {
+        set chosen $level
+        set chosen_error $error
+        set chosen_arrival $arrival
+      }
+    }
+    lassign [lindex $branches $chosen] branch far
+    hang_memory_buffer $buffer $feeder $feed $branch $far
+    if {!$far} {
+      odb::dbInst_destroy $feeder
+      odb::dbNet_destroy $feed
+    }
+    puts [format "Clock: %s on %s from %s%s, %.1f ps against the registers' %.1f ps" [get_full_name $pin] \
+      [$buffer getName] [$branch getName] [expr {$far ? " through a buffer at its driver" : ""}] \
+      [expr {1e12 * $chosen_arrival}] [expr {1e12 * $mean}]]
+  }
   sta::network_changed_non_sdc
+  estimate_parasitics -placement
+}
+
+# Drive a memory's buffer from a branch, through a feeding buffer at the branch's driver if the branch is far
+proc hang_memory_buffer {buffer feeder feed branch far} {
+  foreach iterm [list [$buffer findITerm A] [$feeder findITerm A] [$feeder findITerm Y]] {
+    $iterm disconnect
+  }
+  if {$far} {
+    $feeder setLocation {*}[[net_driver $branch] getLocation]
+    [$feeder findITerm A] connect $branch
+    [$feeder findITerm Y] connect $feed
+    [$buffer findITerm A] connect $feed
+  } else {
+    [$buffer findITerm A] connect $branch
+  }
 }
 
 # The divided clock
