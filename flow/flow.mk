@@ -170,7 +170,7 @@ cts-$(1): place-$(1)
 	  $$(CTS_STEPS),$$(call results,$(1))/4_cts.odb)
 
 grt-$(1): cts-$(1)
-	$$(call run_stage,$(1),grt,$$(call stamp,$(1),cts) $$(call late_files,$(1)) $$(wildcard $(PROJECT_ROOT)/flow/$(1)/global_route_layers.tcl),$$(GRT_STEPS),$$(call results,$(1))/5_1_grt.odb)
+	$$(call run_stage,$(1),grt,$$(call stamp,$(1),cts) $$(call late_files,$(1)),$$(GRT_STEPS),$$(call results,$(1))/5_1_grt.odb)
 
 route-$(1): grt-$(1)
 	$$(call run_stage,$(1),route,$$(call stamp,$(1),grt) $$(call late_files,$(1)) $$(wildcard $(PROJECT_ROOT)/flow/$(1)/grt_repair.tcl),$$(call route_steps,$(1)),$$(call results,$(1))/$$(call route_output,$(1)),$$(if $$(ROUTE_CORES_$(1)),NUM_CORES=$$(ROUTE_CORES_$(1))))

@@ -13,7 +13,10 @@ global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup -max_iterations 600
 repair_timing_helper -hold -max_buffer_percent 20
-detailed_placement
+
+# Legalize with a wider search. 17 buffers that slew repair put on long wires found no site within the placer's
+# default reach of 500 sites and 100 rows (DPL-0036), and the partition alone is 188 rows tall.
+detailed_placement -max_displacement {100 60}
 check_placement -verbose
 global_connect
 # Incremental routing may end with a little congestion, which detailed routing takes up

@@ -15,8 +15,10 @@ export TNS_END_PERCENT = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/grt_repair.tcl
 
-# Global routing with M2 and M3 kept lighter for pin access
-export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_layers.tcl
+# Global routing keeps the platform's adjustment of 0.25 on every layer. Holding back more of M2 to M7 (0.5 to 0.15)
+# cut the router's first-iteration violations from 45,488 to 35,693, but global routing then needed 14 and 26 extra
+# iterations, against 6, and detoured nets across the sequencer's band: the repair on global routes began at
+# -1,918 ps and ended at -455.6 ps, where the platform's setting began at -83.4 ps.
 
 # Detailed routing to the router's own end, with its violations written every fourth iteration. Antenna repair
 # after detailed routing would route again; check_antennas still reports.

@@ -23,7 +23,6 @@ set before [cell_records]
 # repair makes have no parasitics until they are routed, so the resizer gives them wire-load estimates (EST-0027).
 # The fill step's session has dropped the flow's margins, so they are given here: hold to 5 ps beyond the
 # uncertainty, as in the tree's repair.
-source $::env(PROJECT_ROOT)/flow/iecc/global_route_layers.tcl
 route_level_globally repair
 reread_routed_parasitics 5_2_route_repair_before
 global_route -start_incremental
