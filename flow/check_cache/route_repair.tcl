@@ -2,8 +2,7 @@
 
 # Sourced in the fill step with the routed database loaded. It times the routes as extracted, and where slew,
 # capacitance, setup or hold miss, it repairs them, legalizes only new and resized cells, and routes the partition
-# again. The routed partition missed hold by 18 ps and setup by 12 ps at the bank address on extracted parasitics,
-# where the flow's estimate had met both.
+# again along the stored global routes.
 source $::env(PROJECT_ROOT)/flow/check_cache/setup.tcl
 source $::env(PROJECT_ROOT)/flow/lib/repair.tcl
 unset_dont_use [get_lib_cells HB*]
@@ -16,20 +15,39 @@ if {![report_routed_timing Routed]} {
 }
 set before [cell_records]
 
-# Repair on the extracted parasitics, which stay on the nets that the repair leaves alone, while the level is routed
-# again globally. Nets that the repair makes have wire-load estimates until they are routed
-# (EST-0027). The fill step's session has dropped the flow's margins, so they are given here: hold to 5 ps beyond
-# the uncertainty, as after the tree. The whole route changes with the repair: with a setup margin of 5 ps and none
-# on slew, the routed partition went from -25.0 to -21.7 ps and 22 slew misses, so setup gets 30 ps and slew 10%.
-route_level_globally repair
+# Repair on the extracted parasitics, which stay on the nets that the repair leaves alone. Nets that the repair
+# makes get placement estimates until they are routed (EST-0027), and the stored global routes stay for the rest.
+# The fill step's session has dropped the flow's margins, so they are given here.
+# Asking the router for its routes loads them from the database; without that the resizer found none for the nets
+# it changed (RSZ-0074).
+if {![grt::have_routes]} {
+  error "route_repair: the routed database holds no global routes"
+}
+estimate_parasitics -placement
 reread_routed_parasitics 5_2_route_repair_before
 global_route -start_incremental
-repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin 30 -repair_tns 100 -max_iterations 400 -verbose
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design -slew_margin 10 -verbose
+}
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
 legalize_changed_cells $before
 global_connect
 global_route -end_incremental -allow_congestion
+report_routed_timing Repaired
 
-# Route the repaired partition in detail
+# Route every net again in detail along its global route. The router does not keep the wires it reads: routing
+# only the changed nets broke 485 others. A new global route of the whole partition moved paths that the repair
+# had not touched: its repair met setup by 9.6 ps and sign-off then read -11.8 ps.
+set wires 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wires
+    }
+  }
+}
+puts "Repair: wires taken off $wires nets"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -droute_end_iter 64 -verbose 1
