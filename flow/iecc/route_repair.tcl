@@ -2,8 +2,9 @@
 
 # Sourced in the fill step with the routed database loaded. It draws the supply straps over the partition again
 # (grid_repair.tcl), then times the routes as extracted, and where slew, capacitance, setup or hold miss, it repairs
-# them, legalizes only new and resized cells, and routes the top again from a new global route. Routing only the
-# changed nets failed on the partition (flow/lib/repair.tcl), so this stage takes about as long as the route.
+# them, legalizes only new and resized cells, and routes the top again along the stored global routes, as the
+# partition's repair does (flow/check_cache/route_repair.tcl). Every net is routed again, so this stage takes about
+# as long as the route.
 source $::env(PROJECT_ROOT)/flow/iecc/setup.tcl
 source $::env(PROJECT_ROOT)/flow/iecc/grid_repair.tcl
 source $::env(PROJECT_ROOT)/flow/lib/clock.tcl
@@ -19,11 +20,14 @@ if {![report_routed_timing Routed]} {
 }
 set before [cell_records]
 
-# Repair on the extracted parasitics, with routes held as global routes for the nets that change. Nets that the
-# repair makes have no parasitics until they are routed, so the resizer gives them wire-load estimates (EST-0027).
+# Repair on the extracted parasitics, which stay on the nets that the repair leaves alone. Nets that the repair
+# makes get placement estimates until they are routed (EST-0027), and the stored global routes stay for the rest.
 # The fill step's session has dropped the flow's margins, so they are given here: hold to 5 ps beyond the
-# uncertainty, as in the tree's repair.
-route_level_globally repair
+# uncertainty, as in the tree's repair. Asking the router for its routes loads them from the database.
+if {![grt::have_routes]} {
+  error "route_repair: the routed database holds no global routes"
+}
+estimate_parasitics -placement
 reread_routed_parasitics 5_2_route_repair_before
 global_route -start_incremental
 
@@ -50,5 +54,16 @@ legalize_changed_cells $before
 global_connect
 global_route -end_incremental -allow_congestion
 
-# Route the repaired top in detail
+# Route every net again in detail along its global route
+set wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wires
+    }
+  }
+}
+puts "Repair: wires taken off $wires nets"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1

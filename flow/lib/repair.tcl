@@ -61,20 +61,3 @@ proc legalize_changed_cells {before} {
   }
   check_placement -verbose
 }
-
-# Take the wires off every signal net and route the level globally afresh. The fill step's session has no global
-# routes of its own: the router there did not keep the routes that it read (it routed every net again over them,
-# reported 485 nets broken and stopped with a segmentation fault), and the resizer failed to build trees from the
-# stored guides (RSZ-0074). The repaired level is therefore routed again from the start.
-proc route_level_globally {label} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-  pin_access
-  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_$label.rpt -verbose
-}
