@@ -6,18 +6,18 @@ check_cache,bench_read_beats_per_cycle,1
 check_cache,bench_read_flag_latency,5
 check_cache,bench_read_then_write_beats_per_cycle,0.29
 check_cache,bench_write_beats_per_cycle,1
-check_cache,cell_area_um2,1321.85
+check_cache,cell_area_um2,1285.36
 check_cache,core_area_um2,9413.72
 check_cache,die_area_um2,9941.75
 check_cache,excepted_endpoints,0
 check_cache,exceptions,2
-check_cache,hold_slack_ns,0.002759
+check_cache,hold_slack_ns,0.001159
 check_cache,period_ns,1.111
-check_cache,power_mw,50.7016
-check_cache,setup_slack_ns,-0.022726
+check_cache,power_mw,50.7297
+check_cache,setup_slack_ns,0.000869
 check_cache,synth_cells,7248
 check_cache,timed_endpoints,6894
-check_cache,wire_length_um,106889
+check_cache,wire_length_um,106566
 iecc,bench_error_hold_cycles,1
 iecc,bench_random_read_beats_per_cycle,0.372
 iecc,bench_read_beat_latency,3
