@@ -164,3 +164,25 @@ each run is in the file named in the first column.
      - not routed
      - 72,231 placed, before the tree
      - 38,370 (core)
+   * - `sixth routing <2026-12-21-sixth-routing.rst>`_
+     - a229471
+     - check_cache
+     - GDS and whole sign-off run, SIGNOFF PASS, after the routed repair along the stored global routes
+     - +0.9 (sign-off, func_on, SS)
+     - 0.0 (sign-off)
+     - +1.2 at FF (sign-off)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - 7,248 at synthesis
+     - 9,942 (die)
+   * - `sixth routing <2026-12-21-sixth-routing.rst>`_
+     - f42046e
+     - iecc
+     - repair on global routes, stopped in the incremental global route after it (GRT-0228)
+     - -41.8 (after the tree, estimate); -51.0 on global routes before their repair, -29.8 after its setup repair
+     - n/a
+     - -38.4 on global routes before their repair, -5.1 after it
+     - 0 after 9 extra iterations
+     - not routed
+     - 72,466 placed, before the tree
+     - 38,370 (core)
