@@ -19,8 +19,17 @@ repair_timing_helper -hold -max_buffer_percent 20
 detailed_placement -max_displacement {100 60}
 check_placement -verbose
 global_connect
-# Incremental routing may end with a little congestion, which detailed routing takes up
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+# Incremental routing may end with a little congestion, which detailed routing takes up. On the sixth routing's
+# global routes it stopped instead on an edge whose usage had wrapped below zero (GRT-0228, usage 65535), also with
+# the tree's non-default rules taken off, so the top is then routed globally again in full (4 minutes there).
+if {[catch {global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt} message]} {
+  if {![string match *GRT-0228* $message]} {
+    error $message
+  }
+  puts "Repair: incremental global route stopped ($message), routing globally again"
+  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max
