@@ -158,7 +158,15 @@ incremental global route after the repair then stopped::
 
 An edge's usage had wrapped below zero. A second run with the tree's non-default rules taken off every net before
 ``global_route -start_incremental`` stopped at the same edge, so the rules are not its cause; the cause was not found
-in this pass. The top therefore did not reach detailed routing here.
+in this pass. A third run caught that error and routed the top globally again in full: 4 minutes in the router, no
+overflow after its extra iterations, 1,028,345 um of wire, and then::
+
+    worst slack max -32.10
+    worst slack min -6.27
+
+``flow/iecc/grt_repair.tcl`` now does the same when, and only when, the incremental route stops with GRT-0228. That
+database was made on the partition views of the first repair and stays in a scratch folder; the top did not reach
+detailed routing in this pass.
 
 What was not run
 ----------------
@@ -166,7 +174,8 @@ What was not run
 The top has no new layout, sign-off run or gate-level run, so its sign-off figures remain those of the third routing's
 layout. Its tree and global route used the partition's views from the first repair of this pass (the one that routed
 the whole partition again); the partition's final views changed after that, so the top's tree stage must run again
-before its route. The top's routed repair, now written like the partition's, has not run. ``signoff run --only ir``
+before its route; that rebuild was started on the final views at the end of this pass and had not finished when this
+record was written. The top's routed repair, now written like the partition's, has not run. ``signoff run --only ir``
 on a copy of the configuration that pointed at the top's placed database failed with "extraction found no routed
 net", so the top's new grid still has no drop figure. The RTL match on the top's final netlist waits for a routed top
 from the new synthesis.

@@ -178,10 +178,11 @@ each run is in the file named in the first column.
    * - `sixth routing <2026-12-21-sixth-routing.rst>`_
      - f42046e
      - iecc
-     - repair on global routes, stopped in the incremental global route after it (GRT-0228)
-     - -41.8 (after the tree, estimate); -51.0 on global routes before their repair, -29.8 after its setup repair
+     - repair on global routes; its incremental global route stopped (GRT-0228), and a full global route after it
+       was tried in a scratch folder
+     - -41.8 (after the tree, estimate); -51.0 on global routes before their repair, -32.1 after it
      - n/a
-     - -38.4 on global routes before their repair, -5.1 after it
+     - -38.4 on global routes before their repair, -6.3 after it
      - 0 after 9 extra iterations
      - not routed
      - 72,466 placed, before the tree
