@@ -153,8 +153,12 @@ ROUTE_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 FINAL_STEPS = do-finish do-gds
 # A level with a routed repair script routes in one stage, and repairs, fills and writes 5_route in the next, so that
 # a change to the repair does not route the whole level again
+# The top's routed repair (flow/iecc/route_repair.tcl) routes every net again, which takes as long as its route
+# (four to five hours on 14 threads), so the top fills and finishes straight from its route. Its repair on global
+# routes (flow/iecc/grt_repair.tcl) is the last timing repair it gets; the misses left after routing are listed.
+# ROUTE_REPAIR_iecc=$(PROJECT_ROOT)/flow/iecc/route_repair.tcl on the command line puts the repair back.
 ROUTE_REPAIR_check_cache = $(PROJECT_ROOT)/flow/check_cache/route_repair.tcl
-ROUTE_REPAIR_iecc = $(PROJECT_ROOT)/flow/iecc/route_repair.tcl
+ROUTE_REPAIR_iecc ?=
 route_steps = $(if $(ROUTE_REPAIR_$(1)),do-5_2_route,$(ROUTE_STEPS))
 route_output = $(if $(ROUTE_REPAIR_$(1)),5_2_route.odb,5_route.odb)
 final_input = $(if $(ROUTE_REPAIR_$(1)),repair_route,route)
@@ -173,7 +177,7 @@ grt-$(1): cts-$(1)
 	$$(call run_stage,$(1),grt,$$(call stamp,$(1),cts) $$(call late_files,$(1)),$$(GRT_STEPS),$$(call results,$(1))/5_1_grt.odb)
 
 route-$(1): grt-$(1)
-	$$(call run_stage,$(1),route,$$(call stamp,$(1),grt) $$(call late_files,$(1)) $$(wildcard $(PROJECT_ROOT)/flow/$(1)/grt_repair.tcl),$$(call route_steps,$(1)),$$(call results,$(1))/$$(call route_output,$(1)),$$(if $$(ROUTE_CORES_$(1)),NUM_CORES=$$(ROUTE_CORES_$(1))))
+	$$(call run_stage,$(1),route,$$(call stamp,$(1),grt) $$(call late_files,$(1)) $$(wildcard $(PROJECT_ROOT)/flow/$(1)/grt_repair.tcl $(PROJECT_ROOT)/flow/$(1)/grid_repair.tcl),$$(call route_steps,$(1)),$$(call results,$(1))/$$(call route_output,$(1)),$$(if $$(ROUTE_CORES_$(1)),NUM_CORES=$$(ROUTE_CORES_$(1))))
 
 repair-route-$(1): route-$(1)
 	$$(if $$(ROUTE_REPAIR_$(1)),$$(call run_stage,$(1),repair_route,$$(call stamp,$(1),route) $$(call late_files,$(1)) $$(ROUTE_REPAIR_$(1)) $(PROJECT_ROOT)/flow/lib/repair.tcl $$(wildcard $(PROJECT_ROOT)/flow/$(1)/grid_repair.tcl),$$(REPAIR_ROUTE_STEPS),$$(call results,$(1))/5_route.odb,PRE_FILLCELL_TCL=$$(ROUTE_REPAIR_$(1)) $$(if $$(ROUTE_CORES_$(1)),NUM_CORES=$$(ROUTE_CORES_$(1)))))

@@ -5,11 +5,39 @@
 # 39 fF), so slew and setup are repaired again here, with the hold cells allowed and both bounded.
 unset_dont_use [get_lib_cells HB*]
 set_propagated_clock [all_clocks]
+
+# Draw the supply straps over the partition again before the router sees them. M8 and M9 carry no signals and M7
+# keeps the floorplan's straps, so the nets' global routes stand.
+source $::env(PROJECT_ROOT)/flow/iecc/grid_repair.tcl
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
+
+# Clock the bank read registers about 50 ps later with two buffers after their clock gate. The gate hangs on a
+# branch that reaches them some 75 ps before the mean arrival that the dp_rd ports' budget counts from: on the sixth
+# routing's global routes their 12 paths from dp_rd_tag were the worst left after setup repair (-29.8 ps), while
+# their own outputs, into the partition, have over 300 ps to spare. Hold repair below takes up what this costs.
+set block [ord::get_db_block]
+set gate [$block findInst u_check_sequencer.bank_gate.gate]
+if {$gate eq "NULL"} {
+  error "grt_repair: no clock gate u_check_sequencer.bank_gate.gate"
+}
+set location [lmap value [$gate getLocation] {ord::dbu_to_microns $value}]
+# The buffer's placement asks the legalizer, which stops on a division by zero (signal 8 in
+# dpl::Opendp::pointOffMacro) until it has run once in the session; the tree left every cell legal.
+detailed_placement -max_displacement {100 60}
+foreach step {1 2} {
+  set clock_net [[$gate findITerm GCLK] getNet]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$clock_net getName] -location $location \
+    -buffer_name bank_clock_delay_$step
+}
+puts "Repair: bank read registers' clock passes two delay buffers"
+estimate_parasitics -global_routing
+report_worst_slack -max
+
 repair_design_helper
 repair_timing_helper -setup -max_iterations 600
 repair_timing_helper -hold -max_buffer_percent 20

@@ -1,12 +1,11 @@
 # Top level repair on the routed database, before fill
 
-# Sourced in the fill step with the routed database loaded. It draws the supply straps over the partition again
-# (grid_repair.tcl), then times the routes as extracted, and where slew, capacitance, setup or hold miss, it repairs
-# them, legalizes only new and resized cells, and routes the top again along the stored global routes, as the
-# partition's repair does (flow/check_cache/route_repair.tcl). Every net is routed again, so this stage takes about
-# as long as the route.
+# Sourced in the fill step with the routed database loaded. It times the routes as extracted, and where slew,
+# capacitance, setup or hold miss, it repairs them, legalizes only new and resized cells, and routes the top again
+# along the stored global routes, as the partition's repair does (flow/check_cache/route_repair.tcl). Every net is
+# routed again, so this stage takes about as long as the route. The grid over the partition and the bank read
+# registers' clock delay are drawn before detailed routing (grt_repair.tcl).
 source $::env(PROJECT_ROOT)/flow/iecc/setup.tcl
-source $::env(PROJECT_ROOT)/flow/iecc/grid_repair.tcl
 source $::env(PROJECT_ROOT)/flow/lib/clock.tcl
 source $::env(PROJECT_ROOT)/flow/lib/repair.tcl
 unset_dont_use [get_lib_cells HB*]
@@ -30,18 +29,6 @@ if {![grt::have_routes]} {
 estimate_parasitics -placement
 reread_routed_parasitics 5_2_route_repair_before
 global_route -start_incremental
-
-# Clock the bank read registers about 50 ps later with two buffers after their clock gate. The gate hangs on a
-# branch that reaches them some 75 ps before the mean arrival that the dp_rd ports' budget counts from, which is
-# their worst setup path, while their own outputs, into the partition, have over 300 ps to spare.
-set gate [$block findInst u_check_sequencer.bank_gate.gate]
-set location [lmap value [$gate getLocation] {ord::dbu_to_microns $value}]
-foreach step {1 2} {
-  set clock_net [[$gate findITerm GCLK] getNet]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$clock_net getName] -location $location \
-    -buffer_name bank_clock_delay_$step
-}
-puts "Repair: bank read registers' clock passes two delay buffers"
 
 # Split clock nets whose registers still lie far apart after the repairs since the tree
 split_wide_clock_nets 50.0 40.0 BUFx4_ASAP7_75t_L route_clock_split
