@@ -147,6 +147,10 @@ abstract-iecc: final-iecc
 # Clock tree, routing and finishing. Stages from the tree on also depend on the partition's timing views.
 # Detailed routing of the top, the longest stage, takes its own thread count.
 ROUTE_CORES_iecc ?= 14
+# ROUTE_END_ITER_<level>=N on the command line stops the router after its iteration N (0 is the first), for a layout
+# that every later stage and sign-off can read within a working session; the route then keeps the violations that
+# the router reports. Empty routes to the router's own end, as the level's route.mk asks.
+route_limit = $(if $(ROUTE_END_ITER_$(1)),'DETAILED_ROUTE_ARGS=-verbose 1 -droute_end_iter $(ROUTE_END_ITER_$(1))')
 CTS_STEPS = do-cts
 GRT_STEPS = do-5_1_grt
 ROUTE_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -177,7 +181,7 @@ grt-$(1): cts-$(1)
 	$$(call run_stage,$(1),grt,$$(call stamp,$(1),cts) $$(call late_files,$(1)),$$(GRT_STEPS),$$(call results,$(1))/5_1_grt.odb)
 
 route-$(1): grt-$(1)
-	$$(call run_stage,$(1),route,$$(call stamp,$(1),grt) $$(call late_files,$(1)) $$(wildcard $(PROJECT_ROOT)/flow/$(1)/grt_repair.tcl $(PROJECT_ROOT)/flow/$(1)/grid_repair.tcl),$$(call route_steps,$(1)),$$(call results,$(1))/$$(call route_output,$(1)),$$(if $$(ROUTE_CORES_$(1)),NUM_CORES=$$(ROUTE_CORES_$(1))))
+	$$(call run_stage,$(1),route,$$(call stamp,$(1),grt) $$(call late_files,$(1)) $$(wildcard $(PROJECT_ROOT)/flow/$(1)/grt_repair.tcl $(PROJECT_ROOT)/flow/$(1)/grid_repair.tcl),$$(call route_steps,$(1)),$$(call results,$(1))/$$(call route_output,$(1)),$$(if $$(ROUTE_CORES_$(1)),NUM_CORES=$$(ROUTE_CORES_$(1))) $$(call route_limit,$(1)))
 
 repair-route-$(1): route-$(1)
 	$$(if $$(ROUTE_REPAIR_$(1)),$$(call run_stage,$(1),repair_route,$$(call stamp,$(1),route) $$(call late_files,$(1)) $$(ROUTE_REPAIR_$(1)) $(PROJECT_ROOT)/flow/lib/repair.tcl $$(wildcard $(PROJECT_ROOT)/flow/$(1)/grid_repair.tcl),$$(REPAIR_ROUTE_STEPS),$$(call results,$(1))/5_route.odb,PRE_FILLCELL_TCL=$$(ROUTE_REPAIR_$(1)) $$(if $$(ROUTE_CORES_$(1)),NUM_CORES=$$(ROUTE_CORES_$(1)))))

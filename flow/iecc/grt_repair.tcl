@@ -40,6 +40,29 @@ report_worst_slack -max
 
 repair_design_helper
 repair_timing_helper -setup -max_iterations 600
+
+# Hold misses on nets that also feed other loads: on the seventh routing's global routes the resizer added no hold
+# cell at all (RSZ-0064, 537 endpoints within the margin, worst -46.1 ps from the dp_rd_tag ports into the bank read
+# registers, whose nets also carry the worst setup paths, -14 ps). Each failing endpoint first gets a buffer of its
+# own, whose net the hold repair can then pad. In a trial on the sixth routing's global routes hold then ended at
+# +4.75 ps with 464 cells, and setup read -62.0 ps after the incremental global route, behind a 150 ps stage on
+# the net from the dp_rd_tag[5] input buffer; that stage has not been explained yet.
+set shared [dict create]
+foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {
+  set pin [$path_end pin]
+  set net [get_nets -of_objects $pin]
+  if {[llength [get_pins -of_objects $net -filter "direction==input"]] > 1} {
+    dict lappend shared [get_full_name $net] [get_full_name $pin]
+  }
+}
+set count 0
+dict for {net pins} $shared {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins $pins -buffer_name hold_isolate_$count
+  incr count
+}
+puts "Repair: [dict size $shared] nets split for [llength [concat {*}[dict values $shared]]] hold endpoints"
+estimate_parasitics -global_routing
+report_worst_slack -min
 repair_timing_helper -hold -max_buffer_percent 20
 
 # Legalize with a wider search. 17 buffers that slew repair put on long wires found no site within the placer's
