@@ -21,6 +21,22 @@ $test_input connect $divider_net
 sta::network_changed_non_sdc
 puts "Clock: u_axi_clock_mux.mux/B1 on [$divider_net getName]"
 
+# Keep the repairs off the divided clock's source: the divider's phase also feeds logic in the clk domain, and on
+# the seventh routing the hold repair after the tree put five hold cells between the divider's flop and the inverter
+# that drives its clock buffer, about 400 ps at the slow corner, so the axi_clk registers came some 430 ps after the
+# clk registers (flat timing: hold -414.0 ps into s_axil_rdata). Hold on the phase's logic loads is padded after
+# them instead.
+set divider_inst [$block findInst [lindex $divider 0]]
+set source_nets {}
+foreach iterm [$divider_inst getITerms] {
+  if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+    lappend source_nets [[$iterm getNet] getName]
+  }
+}
+lappend source_nets [[[[$block findInst u_clock_divider.clock_buffer] findITerm A] getNet] getName]
+set_dont_touch [get_nets $source_nets]
+puts "Clock: repairs kept off the divided clock's source nets [join $source_nets {, }]"
+
 # Split the gated branches whose registers lie far apart
 estimate_parasitics -placement
 split_wide_clock_nets 50.0 40.0 BUFx4_ASAP7_75t_L clock_split
