@@ -22,13 +22,40 @@ if {$partition eq ""} {
   error "bumps: no check_cache instance in $database"
 }
 
-# Feed each bump's supply along its M9 strap, at four points under its 16 um pad, where the pad's vias land
+# Feed each bump's supply along its M9 strap, at four points under its 16 um pad, where the pad's vias land. The grid
+# generator trims a strap at its last crossing, so a point that lies on none of the net's M9 shapes is left out: the
+# bumps 20 um from the die's south edge lost their point at 14 um, which lay below the VDD straps' end at 17.2 um
+# (sign-off's ir stopped there on the seventh routing). A bump left without a point is an error.
+proc on_strap {block net x y} {
+  set px [ord::microns_to_dbu $x]
+  set py [ord::microns_to_dbu $y]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box xMin] <= $px && $px <= [$box xMax]
+          && [$box yMin] <= $py && $py <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 set pad_points {-6.0 -2.0 2.0 6.0}
 set sources {}
 foreach site [bump_sites $core $partition] {
   lassign $site net x y
+  set strap_x [bump_strap $net $x]
+  set kept 0
   foreach offset $pad_points {
-    dict lappend sources $net [format {["M9", %.3f, %.3f]} [bump_strap $net $x] [expr {$y + $offset}]]
+    set point_y [expr {$y + $offset}]
+    if {![on_strap $block $net $strap_x $point_y]} {
+      puts "Bumps: $net point ($strap_x, $point_y) lies on no M9 shape of $net, left out"
+      continue
+    }
+    dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+    incr kept
+  }
+  if {$kept == 0} {
+    error "bumps: the $net bump at ($x, $y) has no point on an M9 shape of $net"
   }
 }
 
