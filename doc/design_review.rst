@@ -256,7 +256,10 @@ first routing. They were reviewed in the same way, against the requirements and 
        hold misses at FF all start and end in ``clk`` (worst -5.6 ps on a scan-in pin). Every endpoint whose worst
        hold path crosses between the clocks passes: +6.4 ps from ``clk`` into ``axi_clk`` and +4.4 ps the other
        way, both on scan-in pins, and the 32 ``s_axil_rdata`` registers' D pins hold +16.3 ps or more at FF in
-       both functional modes. The check is repeated on each new route.
+       both functional modes. The check is repeated on each new route. On the seventh routing (also a route of one
+       router iteration) it fails: hold -208.9 ps at FF and -414.0 ps at SS from ``clk`` into ``axi_clk`` at
+       ``s_axil_rdata``, since the tree's hold repair had put five hold cells on the divided clock's source; the
+       tree stage now keeps its repairs off those nets, not yet run (``runs/2026-12-22-seventh-routing.rst``).
      - open until a clean route passes it
    * - F2
      - In ``scan_shift`` the ``axi_clk`` mux takes ``scan_clk`` straight from its port, so the ``axi_clk`` registers

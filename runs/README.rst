@@ -187,3 +187,25 @@ each run is in the file named in the first column.
      - not routed
      - 72,466 placed, before the tree
      - 38,370 (core)
+   * - `seventh routing <2026-12-22-seventh-routing.rst>`_
+     - b81b236
+     - iecc
+     - detailed route to the router's end, stopped at the start of its second iteration
+     - -40.2 (after the tree, estimate); -65.4 on global routes before their repair, -24.4 after it
+     - n/a
+     - -52.2 on global routes before their repair, -48.2 after it (no hold cell added, RSZ-0064)
+     - 0 after 11 extra iterations
+     - 53,605 after the router's first iteration
+     - 72,464 placed, before the tree
+     - 38,370 (core)
+   * - `seventh routing <2026-12-22-seventh-routing.rst>`_
+     - 42c3932
+     - iecc
+     - route of one router iteration, fill, GDS and whole sign-off run (SIGNOFF FAIL, 20 checks passing)
+     - -60.5 (sign-off, func_on, SS); -43.7 on global routes after their repair
+     - -4.69 (sign-off, 211 endpoints)
+     - -414.0 at SS and -208.9 at FF (sign-off, clk into axi_clk); -1.0 on global routes after their repair
+     - 0 after 11 extra iterations
+     - 53,227 (router, one iteration); 47,261 in sign-off's routing check, 1,969 in the deck on 84 windows
+     - 92,877 logic cells over both levels
+     - 38,370 (core)
