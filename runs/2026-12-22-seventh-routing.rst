@@ -178,7 +178,10 @@ sign-off's ir stopped on VDD with ``power.sources: ['M9', 18.0, 14.0] lies on no
 trims each VDD strap on M9 at its last crossing, 17.2 um from the die's south edge, and the four south VDD bumps
 had a point each at 14 um. ``scripts/bumps.tcl`` now keeps only points on an M9 shape of their net and stops on a
 bump left without one (32 points on VDD, 8 on VDD_SW, 40 on VSS), and ``flow/iecc/bumps.toml`` was regenerated
-(commit 069c40c).
+(commit 069c40c). ``signoff run --only ir`` with the mended list then read 4.17% on VDD (29.2 mV at
+``u_reorder_buffer.macros[1]``), and the same 5.82% on VSS and 8.41% on VDD_SW. The project's drop at 1.25 times the
+peak workload (``make measure-ir-drop``) needs sign-off's power and ir from one run; on the whole run it stopped, as
+it should, on the missing VDD figure, and on the ir-only run on the missing power check.
 
 What was not run
 ----------------
