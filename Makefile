@@ -64,7 +64,7 @@ ci-early: ci-flow
 
 # Build both levels to GDS, then run the sign-off command on each and the project's own checks. Every step runs,
 # and the target fails at the end if any of them failed.
-PROJECT_CHECKS = gatesim gatesim-broken measure measure-faults
+PROJECT_CHECKS = gatesim gatesim-broken measure measure-faults bumps-fault-iecc
 SIGNOFF_STEPS = signoff-check_cache signoff-iecc $(PROJECT_CHECKS)
 
 signoff: final-check_cache abstract-check_cache final-iecc

@@ -223,6 +223,21 @@ bumps-iecc:
 	$(call flow_run,iecc,scripts/bumps.tcl,bumps,$(call results,iecc)/2_floorplan.odb) \
 	  BUMPS_FILE=$(PROJECT_ROOT)/flow/iecc/bumps.toml
 
+# Show that the bump list generator stops on a floorplan whose VDD straps on M9 are gone. The target passes only when
+# the generator exits non-zero with the expected message.
+BUMPS_FAULT_DIR = $(BUILD_DIR)/iecc/bumps_fault
+bumps-fault-iecc:
+	@mkdir -p $(BUMPS_FAULT_DIR)
+	$(call flow_run,iecc,scripts/bumps_fault.tcl,bumps_fault_database,$(call results,iecc)/2_floorplan.odb) \
+	  FAULT_DATABASE=$(BUMPS_FAULT_DIR)/no_vdd_m9.odb
+	@echo "[bumps] fault: the floorplan without VDD's M9 straps"; \
+	$(call flow_run,iecc,scripts/bumps.tcl,bumps_fault,$(BUMPS_FAULT_DIR)/no_vdd_m9.odb) \
+	  BUMPS_FILE=$(BUMPS_FAULT_DIR)/bumps.toml > $(BUMPS_FAULT_DIR)/bumps.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "[bumps] fault: not detected"; exit 1; fi; \
+	if ! grep -q 'bump at .* has no point on an M9 shape of VDD' $(BUMPS_FAULT_DIR)/bumps.log; then \
+	  echo "[bumps] fault: failed, but not on a VDD bump without a point; see $(BUMPS_FAULT_DIR)/bumps.log"; exit 1; fi; \
+	echo "[bumps] fault: detected"
+
 # Timing ECO round on a database of a level
 ECO_SOURCE ?= 3_place
 
