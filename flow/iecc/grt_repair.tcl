@@ -47,6 +47,10 @@ repair_timing_helper -setup -max_iterations 600
 # own, whose net the hold repair can then pad. In a trial on the sixth routing's global routes hold then ended at
 # +4.75 ps with 464 cells, and setup read -62.0 ps after the incremental global route, behind a 150 ps stage on
 # the net from the dp_rd_tag[5] input buffer; that stage has not been explained yet.
+# The tree stage marks the divided clock's source nets dont_touch (flow/iecc/clock.tcl), so that no repair delays
+# the axi_clk source, and insert_buffer stops on such a net (RSZ-3006 on _000151_, the divider flop's output, in the
+# eighth routing). A hold endpoint there gets its own buffer all the same: the mark is lifted for that one split,
+# which leaves the clock's own branch as it was, and set again after it.
 set shared [dict create]
 foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {
   set pin [$path_end pin]
@@ -57,7 +61,15 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpo
 }
 set count 0
 dict for {net pins} $shared {
+  set untouchable [[sta::sta_to_db_net [get_nets $net]] isDoNotTouch]
+  if {$untouchable} {
+    puts "Repair: hold endpoints [join $pins {, }] on the dont_touch net $net get a buffer of their own"
+    unset_dont_touch [get_nets $net]
+  }
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins $pins -buffer_name hold_isolate_$count
+  if {$untouchable} {
+    set_dont_touch [get_nets $net]
+  }
   incr count
 }
 puts "Repair: [dict size $shared] nets split for [llength [concat {*}[dict values $shared]]] hold endpoints"
