@@ -209,3 +209,37 @@ each run is in the file named in the first column.
      - 53,227 (router, one iteration); 47,261 in sign-off's routing check, 1,969 in the deck on 84 windows
      - 92,877 logic cells over both levels
      - 38,370 (core)
+   * - `eighth routing <2026-12-22-eighth-routing.rst>`_
+     - 8c3a17e
+     - check_cache
+     - rebuilt from an empty build folder on a new machine: GDS, views and whole sign-off run, SIGNOFF PASS
+     - +0.9 (sign-off, func_on, SS)
+     - 0.0 (sign-off)
+     - +1.2 at FF (sign-off)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - 7,248 at synthesis
+     - 9,942 (die)
+   * - `eighth routing <2026-12-22-eighth-routing.rst>`_
+     - 7d4acca
+     - iecc
+     - route of one router iteration, fill, GDS and whole sign-off run (SIGNOFF OPEN, 22 checks passing, the rest
+       pending)
+     - -95.6 (sign-off, func_on, SS); -68.5 on global routes after their repair
+     - -5.39 (sign-off, 167 endpoints)
+     - -10.3 at SS and -10.2 at FF (sign-off, clk into axi_clk); +1.2 on global routes after their repair
+     - 0 after 9 extra iterations
+     - 52,945 (router, one iteration); 47,589 in sign-off's routing check, 1,972 in the deck on 84 windows
+     - 92,738 logic cells over both levels
+     - 38,370 (core)
+   * - `eighth routing <2026-12-22-eighth-routing.rst>`_
+     - 7d4acca
+     - iecc
+     - detailed route to the router's end, stopped at the start of its third iteration
+     - n/a
+     - n/a
+     - n/a
+     - 0 after 9 extra iterations
+     - 12,712 after the router's second iteration
+     - n/a
+     - 38,370 (core)
