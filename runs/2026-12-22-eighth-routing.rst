@@ -189,6 +189,25 @@ Project checks on the final netlists
   at sign-off's own workload already at 4.17 to 8.41%, the grid fails by either figure.
 * ``make measure-faults`` and ``make bumps-fault-iecc``: each of the six checks rejects its bad input.
 
+Power over the peak phase
+-------------------------
+
+The upper bound above rests on the whole bench run's average power. Sign-off's configuration of both levels now
+counts the power over the bench's peak phase, from cycle 81 to cycle 8187 of the workload run (``power.from_ns =
+100``, ``power.to_ns = 9090``). With it:
+
+* ``signoff run signoff/check_cache.toml -j 8 --record``: SIGNOFF PASS with 27 checks passing, as before; power
+  51.30 mW at the peak phase (50.73 mW over the whole run), drop 0.25% on VDD_SW and 0.27% on VSS against its 0.6%
+  share.
+* ``signoff run signoff/iecc.toml -j 12 --only power,ir`` on the same top layout: power 109.39 mW (100.41 mW over
+  the whole run), drop 4.24% on VDD (29.7 mV at ``u_reorder_buffer.macros[1]``), 5.91% on VSS (41.4 mV) and
+  8.51% on VDD_SW (59.5 mV, both at the partition), against 1.8%.
+* ``make measure-ir-drop MEASURE_SIGNOFF_iecc=build/signoff/iecc-peak``: at 1.25 times the peak workload VDD
+  5.31%, VDD_SW 10.94% and VSS 7.72% against 3%. The peak phase draws little more than the whole run, so the
+  earlier bound of 26.50 to 40.79% came almost wholly from its scaling.
+
+The top's whole sign-off run above, and its figures in ``runs/signoff.csv``, predate this change.
+
 Other runs
 ----------
 
@@ -208,5 +227,4 @@ What was not run
   on this netlist.
 * The top's routed repair, left out of the chain as before.
 * Repeaters on the ``dp_rd_tag`` wire from the east edge, or the read tag logic moved nearer to it.
-* An exact peak-phase figure for the IR drop, which needs ``power.from_ns`` and ``power.to_ns`` in sign-off's
-  configuration.
+* A whole sign-off run of the top with the peak-phase power window.

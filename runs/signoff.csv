@@ -13,7 +13,7 @@ check_cache,excepted_endpoints,0
 check_cache,exceptions,2
 check_cache,hold_slack_ns,0.001159
 check_cache,period_ns,1.111
-check_cache,power_mw,50.7297
+check_cache,power_mw,51.2982
 check_cache,setup_slack_ns,0.000869
 check_cache,synth_cells,7248
 check_cache,timed_endpoints,6894

@@ -82,3 +82,8 @@ reason = "flip-flops become scan flip-flops after the floorplan and the chains a
 # Memory power for the workload, from the specification's estimate for an active macro
 [power]
 macro_mw = { fakeram_256x64 = 3.0, fakeram7_128x64 = 2.0 }
+# Count the power over the bench's peak phase (random reads, every check line missed, with full-rate writes), which
+# runs from cycle 81 to cycle 8187 (90 to 9,096 ns) of the workload run, so that the drop is the peak's and not the
+# whole run's average
+from_ns = 100
+to_ns = 9090

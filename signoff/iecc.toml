@@ -93,3 +93,8 @@ reason = "board resets, asserted asynchronously and released through two-flop sy
 # Register file power for the workload, from the specification's estimate for a macro with both ports busy
 [power]
 macro_mw = { fakeregfile_128x64 = 3.5 }
+# Count the power over the bench's peak phase (random reads, every check line missed, with full-rate writes), which
+# runs from cycle 81 to cycle 8187 (90 to 9,096 ns) of the workload run, so that the drop is the peak's and not the
+# whole run's average
+from_ns = 100
+to_ns = 9090
