@@ -259,7 +259,10 @@ first routing. They were reviewed in the same way, against the requirements and 
        both functional modes. The check is repeated on each new route. On the seventh routing (also a route of one
        router iteration) it fails: hold -208.9 ps at FF and -414.0 ps at SS from ``clk`` into ``axi_clk`` at
        ``s_axil_rdata``, since the tree's hold repair had put five hold cells on the divided clock's source; the
-       tree stage now keeps its repairs off those nets, not yet run (``runs/2026-12-22-seventh-routing.rst``).
+       tree stage now keeps its repairs off those nets (``runs/2026-12-22-seventh-routing.rst``). On the eighth
+       routing, the first with that tree, it still fails, by less: hold -10.2 ps at FF and -10.3 ps at SS from
+       ``clk`` into ``axi_clk`` at ``s_axil_rdata`` (39 and 8 endpoints), with the ``axi_clk`` registers at a mean
+       arrival of 471.8 ps against 468.4 ps for ``clk`` at SS (``runs/2026-12-22-eighth-routing.rst``).
      - open until a clean route passes it
    * - F2
      - In ``scan_shift`` the ``axi_clk`` mux takes ``scan_clk`` straight from its port, so the ``axi_clk`` registers
