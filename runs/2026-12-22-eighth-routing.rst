@@ -208,6 +208,42 @@ counts the power over the bench's peak phase, from cycle 81 to cycle 8187 of the
 
 The top's whole sign-off run above, and its figures in ``runs/signoff.csv``, predate this change.
 
+Trial: M5 straps every 5.4 um
+-----------------------------
+
+To test the denser M5 straps as the cause of the router's violations, a second checkout of commit 649a405 with the
+top's core M5 straps every 5.4 um (``flow/iecc/pdn.tcl``; the register files' own straps unchanged) ran ``make
+route-iecc PARTITION_STAGE= NUM_CORES=7 ROUTE_CORES_iecc=15 ROUTE_END_ITER_iecc=0`` in its own build folder, on
+copies of the partition's views. The change is not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - M5 every 2.7 um (this run)
+     - M5 every 5.4 um (trial)
+   * - Tree: setup after its repair, hold cells
+     - -40.2 ps, 5,854 cells
+     - -18.6 ps, 1,685 cells
+   * - Global route: extra iterations, wire
+     - 9, 1,031,257 um, no overflow
+     - 9, 1,016,011 um, no overflow
+   * - Repair on global routes: nets split, hold cells, setup and hold after it
+     - 83, 393, -68.5 ps and +1.2 ps
+     - 120, 264, -44.5 ps and +4.5 ps
+   * - Router's first iteration: time, violations
+     - 23 min 19 s, 52,945
+     - 20 min 59 s, 45,816
+   * - M3 metal spacing, M2 shorts, M2 end-of-line keep-out
+     - 5,364, 5,297, 10,642
+     - 3,493, 4,890, 10,152
+
+The sparser straps take 13% off the first iteration's violations, most of it M3 spacing, but leave them well above
+the fourth routing's 35,693 (on an earlier netlist, with straps every 5.4 um), so the straps are only part of the
+cause. The tree's hold cells fell from 5,854 to 1,685 on a placement that differs from this run's, with the grid as
+the only changed input; why the count moves so much with the placement has not been read yet. The trial's layout was not finished or signed off, and its static drop, which the sparser straps raise,
+was not measured.
+
 Other runs
 ----------
 
@@ -222,9 +258,8 @@ Other runs
 What was not run
 ----------------
 
-* The route to the router's end: stopped at the start of its third iteration for time. The denser M5 grid as the
-  cause of the slower convergence is read from the counts above; a route with straps every 5.4 um has not been run
-  on this netlist.
+* The route to the router's end: stopped at the start of its third iteration for time. The trial with straps every
+  5.4 um ran only the router's first iteration.
 * The top's routed repair, left out of the chain as before.
 * Repeaters on the ``dp_rd_tag`` wire from the east edge, or the read tag logic moved nearer to it.
 * A whole sign-off run of the top with the peak-phase power window.

@@ -243,3 +243,14 @@ each run is in the file named in the first column.
      - 12,712 after the router's second iteration
      - n/a
      - 38,370 (core)
+   * - `eighth routing <2026-12-22-eighth-routing.rst>`_ (trial)
+     - 649a405, with M5 straps every 5.4 um
+     - iecc
+     - route of one router iteration, not finished
+     - -18.6 (after the tree, estimate); -44.5 on global routes after their repair
+     - n/a
+     - +4.5 on global routes after their repair
+     - 0 after 9 extra iterations
+     - 45,816 (router, one iteration)
+     - n/a
+     - 38,370 (core)
