@@ -1,10 +1,10 @@
-# Top level supply straps over the partition, drawn again after routing
+# Top level supply straps over the partition, drawn again after global routing
 
 # The partition draws its current through its M6 straps, and M8 is the only horizontal layer that carries it to the
 # VDD_SW bumps, 40 um either side of its centre line. The floorplan's M8 straps there (1.6 um every 20 um for each
 # net) read 19.4% of drop on VDD_SW in a trial with the current spread along the partition's straps; M8 straps of
 # 2.0 um, the layer's maximum width, alternating VSS and VDD_SW every 2.5 um, read 2.1%. M8 and M9 carry no signals,
-# so they can be drawn again on the routed top. M7 keeps the floorplan's straps, which the router has routed around.
+# so they can be drawn again on the globally routed top, and M7 is drawn again ahead of detailed routing.
 source $::env(PROJECT_ROOT)/flow/lib/bumps.tcl
 source $::env(PROJECT_ROOT)/flow/lib/floorplan.tcl
 set block [ord::get_db_block]
@@ -48,14 +48,21 @@ foreach swire [[$block findNet VSS] getSWires] {
 }
 puts "Grid: $removed VSS shapes taken off over the partition"
 
-# Draw the partition's grid again: M7 as in the floorplan, M8 alternating VSS and VDD_SW every 2.5 um with VSS on
+# Draw the partition's grid again: M7 pairs every 2.7 um, M8 alternating VSS and VDD_SW every 2.5 um with VSS on
 # the core's VSS tracks, so that the straps that join VSS across the partition's edge still meet, and M9 under the
-# bumps at the layer's maximum width
+# bumps at the layer's maximum width.
+# Sign-off draws the partition's current at its centre line, one point on each M6 supply pin, so the top's drop
+# piles up in the 0.288 um pins between that line and the nearest M7 straps. One VDD_SW and VSS pair sits astride
+# the centre line and the pairs repeat every 2.7 um, where the floorplan has them every 10.8 um. A design-time
+# analysis (OpenROAD's analyze_power_grid with sign-off's sheet resistances and bump points, on the eighth
+# routing's database with this grid drawn again) read VDD_SW 8.52% before and 6.50% after, VSS 5.92% and 3.89%.
+# M7 carries few signals at the top (14 mm of 870 mm on the eighth routing), and this runs before detailed routing.
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 define_pdn_grid -name partition -voltage_domains CORE -macro -instances [$partition getName] \
   -halo [list $halo $halo $halo $halo]
-add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 \
-  -offset [expr {fmod($core_x + 1.0 + 5.4 - $partition_x + 10.8 * 100, 10.8)}] -nets {VDD_SW VSS}
+set centre [expr {([ord::dbu_to_microns [$edge xMin]] + [ord::dbu_to_microns [$edge xMax]]) / 2}]
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 \
+  -offset [expr {fmod($centre - 0.544 - $partition_x + 2.7 * 100, 2.7)}] -nets {VDD_SW VSS}
 set vss_offset [expr {fmod([bump_strap VSS $::bump_offset] - $partition_y + 5.0 * 100, 5.0)}]
 add_pdn_stripe -grid partition -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset $vss_offset -nets {VSS VDD_SW}
 foreach net {VDD_SW VSS} {
