@@ -262,7 +262,10 @@ first routing. They were reviewed in the same way, against the requirements and 
        tree stage now keeps its repairs off those nets (``runs/2026-12-22-seventh-routing.rst``). On the eighth
        routing, the first with that tree, it still fails, by less: hold -10.2 ps at FF and -10.3 ps at SS from
        ``clk`` into ``axi_clk`` at ``s_axil_rdata`` (39 and 8 endpoints), with the ``axi_clk`` registers at a mean
-       arrival of 471.8 ps against 468.4 ps for ``clk`` at SS (``runs/2026-12-22-eighth-routing.rst``).
+       arrival of 471.8 ps against 468.4 ps for ``clk`` at SS (``runs/2026-12-22-eighth-routing.rst``). On the ninth
+       routing, the first route to the router's end, it fails by about as much: hold -12.2 ps at SS (7 endpoints)
+       and -10.8 ps at FF from ``clk`` into ``axi_clk`` at ``s_axil_rdata``, read from sign-off's hold tables
+       (``runs/2026-12-22-ninth-routing.rst``).
      - open until a clean route passes it
    * - F2
      - In ``scan_shift`` the ``axi_clk`` mux takes ``scan_clk`` straight from its port, so the ``axi_clk`` registers

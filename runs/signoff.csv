@@ -30,12 +30,12 @@ iecc,core_area_um2,38370
 iecc,die_area_um2,39272.3
 iecc,excepted_endpoints,24
 iecc,exceptions,11
-iecc,hold_slack_ns,-0.095261
+iecc,hold_slack_ns,-0.095543
 iecc,max_delays_ns,1.111
 iecc,period_ns,1.111
-iecc,power_mw,100.406
+iecc,power_mw,109.39
 iecc,random_read_rate,0.372
-iecc,setup_slack_ns,-0.095628
+iecc,setup_slack_ns,-0.09737
 iecc,synth_cells,68297
 iecc,timed_endpoints,97858
-iecc,wire_length_um,873946
+iecc,wire_length_um,871712
