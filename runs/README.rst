@@ -254,3 +254,16 @@ each run is in the file named in the first column.
      - 45,816 (router, one iteration)
      - n/a
      - 38,370 (core)
+   * - `ninth routing <2026-12-22-ninth-routing.rst>`_
+     - 90ac8fd
+     - iecc
+     - detailed route to the router's end (64 iterations), fill, GDS and whole sign-off run (LVS and DRC pass;
+       slack, clocks, slew, drop and routing pending)
+     - -97.4 (sign-off, func_on, SS)
+     - -6.00 (sign-off, 174 endpoints)
+     - -12.2 at SS and -12.8 at FF (sign-off)
+     - 0 after 9 extra iterations
+     - 15 (router and sign-off's routing check, all at the keep-out's obstruction); the kit's deck passes on 84
+       windows
+     - 92,738 logic cells over both levels
+     - 38,370 (core)
