@@ -206,4 +206,4 @@ Next
 * The partition's M6 supply pins wider or denser, and M8 and M9 denser for VDD at the register files, weighed with
   ``flow/iecc/grid_estimate.tcl`` before a run.
 * The route takes four hours on 15 threads, so each of these must be judged before global routing and the route
-  started early in a session.
+  started first.
