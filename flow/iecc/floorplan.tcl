@@ -57,7 +57,10 @@ set keepout_x1 [expr {$margin + ceil((0.75 * $die_width + $keepout_size / 2 - $m
 set keepout_y0 [expr {$margin + (floor((0.5 * $die_height - $keepout_size / 2 - $margin) / $row_height - 0.5) + 0.5) * $row_height}]
 set keepout_y1 [expr {$margin + (ceil((0.5 * $die_height + $keepout_size / 2 - $margin) / $row_height - 0.5) + 0.5) * $row_height}]
 set keepout [lmap value [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1] {expr {round(1000 * $value) / 1000.0}}]
-create_blockage -region $keepout
+# The cell blockage reaches one site further west and east than the routing obstruction. A cell that abuts the
+# obstruction leaves its M2 pin access no room for the spacing to it (the ninth routing's 15 markers, all M2
+# spacing at the obstruction's west and east edges).
+create_blockage -region [list [expr {$keepout_x0 - $site_width}] $keepout_y0 [expr {$keepout_x1 + $site_width}] $keepout_y1]
 foreach layer {M1 M2 M3 M4} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     {*}[lmap value $keepout {ord::microns_to_dbu $value}]

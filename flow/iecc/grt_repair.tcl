@@ -38,7 +38,12 @@ puts "Repair: bank read registers' clock passes two delay buffers"
 estimate_parasitics -global_routing
 report_worst_slack -max
 
+# Slew and capacitance with a margin of a quarter: on the ninth routing sign-off found 447 pins over the 320 ps slew
+# limit at SS after the detailed routes (worst 398 ps), where this repair had left none on global routes.
+set ::env(SLEW_MARGIN) 25
+set ::env(CAP_MARGIN) 25
 repair_design_helper
+unset ::env(SLEW_MARGIN) ::env(CAP_MARGIN)
 repair_timing_helper -setup -max_iterations 600
 
 # Hold misses on nets that also feed other loads: on the seventh routing's global routes the resizer added no hold
@@ -75,7 +80,50 @@ dict for {net pins} $shared {
 puts "Repair: [dict size $shared] nets split for [llength [concat {*}[dict values $shared]]] hold endpoints"
 estimate_parasitics -global_routing
 report_worst_slack -min
+# The routes move hold against these global-route estimates: the ninth routing ended this repair at +1.2 ps, and
+# sign-off on its detailed routes read -12.2 ps at SS and -10.8 ps at FF from clk into axi_clk (s_axil_rdata, whose
+# launch and capture branches part at the tree's root) and -12.8 ps at FF on clk paths into the slot table. So this
+# repair holds a margin of 15 ps instead of the tree's 5 ps, and 15 ps more between the two functional clocks.
+set ::env(HOLD_SLACK_MARGIN) 15
+set_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks axi_clk] 0.023
+set_clock_uncertainty -hold -from [get_clocks axi_clk] -to [get_clocks clk] 0.023
 repair_timing_helper -hold -max_buffer_percent 20
+unset_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks axi_clk]
+unset_clock_uncertainty -hold -from [get_clocks axi_clk] -to [get_clocks clk]
+
+# Hold in scan shift. The constraints above time the shift paths on the functional clocks, with the AXI4-Lite clock
+# mux's test arc off, so the shift clock's own skew between the two trees is never repaired: in shift the AXI4-Lite
+# tree hangs on the core tree's root, about 170 ps ahead of the core leaves. Sign-off read in scan_shift hold -95.5 ps
+# from the AXI4-Lite registers into core registers (47 endpoints) and output hold -75.0 ps at the AXI4-Lite outputs
+# (ninth routing). Here the shift mode is set as constraints/iecc_scan_shift.sdc sets it (test_mode and scan_en at 1,
+# the test arc on, the outputs and rst_n at least 0 ps after the shift clock's mean arrival) and hold is repaired
+# once more; then the functional setting is restored.
+set axi_test_mux [get_cells u_axi_clock_mux.mux]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+unset_disable_timing -from B1 -to Y $axi_test_mux
+# The shift budgets refer to the register nearest the shift clock's mean arrival, as in sign-off. They stay after
+# the pass: OpenSTA crashes after an input delay with a reference pin is deleted (/opt/signoff/sdc.tcl), and with
+# test_mode free again they only add hold checks from the shift clock at the outputs.
+if {[info commands at_mean_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+set shift_clock [at_mean_arrival scan_clk]
+set_output_delay {*}$shift_clock -min 0 -add_delay [all_outputs]
+# rst_n's hold exception holds in the functional modes only; in shift sign-off read removal -54.8 ps from it at the
+# core reset synchronizer. Its exception is set again after the pass.
+set_input_delay {*}$shift_clock -min 0 -add_delay [get_ports rst_n]
+unset_path_exceptions -hold -from [get_ports rst_n]
+puts "Repair: scan shift, budgets from $shift_clock"
+estimate_parasitics -global_routing
+report_worst_slack -min
+repair_timing_helper -hold -max_buffer_percent 5
+report_worst_slack -min
+set_false_path -hold -from [get_ports rst_n]
+set_disable_timing -from B1 -to Y $axi_test_mux
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set ::env(HOLD_SLACK_MARGIN) 5
 
 # Legalize with a wider search. 17 buffers that slew repair put on long wires found no site within the placer's
 # default reach of 500 sites and 100 rows (DPL-0036), and the partition alone is 188 rows tall.
