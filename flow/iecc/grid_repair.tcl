@@ -15,6 +15,7 @@ set edge [$partition getBBox]
 set partition_x [ord::dbu_to_microns [$edge xMin]]
 set partition_y [ord::dbu_to_microns [$edge yMin]]
 set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set reach [ord::microns_to_dbu $halo]
 set x0 [expr {[$edge xMin] - $reach}]
 set y0 [expr {[$edge yMin] - $reach}]
@@ -72,5 +73,25 @@ foreach net {VDD_SW VSS} {
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partition -layers {M7 M8}
 add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch 0.114
+pdngen
+pdngen -reset
+
+# Add VDD and VSS straps on M8 and M9 midway between the floorplan's, outside the partition. The worst point of both
+# nets was a reorder register file (ninth routing), in a band of 3 to 4% of drop over the south-west quarter between
+# the bumps, so the straps that spread the bumps' current are doubled there and everywhere else. They stand 4.4 um
+# from the nearest floorplan strap and 2.4 um from each other. pdngen stops them at the partition's edge and lands
+# their vias on the floorplan's M7 straps, so M7 gets no new wire. The design-time estimate
+# (flow/iecc/grid_estimate.tcl, ninth routing's database and peak-phase power) read VDD 4.28% before and 2.79%
+# after, VSS 3.89% and 3.16%; VDD_SW stays at 6.50%.
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name midway -voltage_domains CORE
+foreach net {VDD VSS} {
+  add_pdn_stripe -grid midway -layer M8 -width $::strap_width -pitch $::strap_pitch \
+    -offset [expr {fmod([strap_offset $net $core_y] + $::strap_pitch / 2, $::strap_pitch)}] -nets $net
+  add_pdn_stripe -grid midway -layer M9 -width $::strap_width -pitch $::strap_pitch \
+    -offset [expr {fmod([strap_offset $net $core_x] + $::strap_pitch / 2, $::strap_pitch)}] -nets $net
+}
+add_pdn_connect -grid midway -layers {M7 M8}
+add_pdn_connect -grid midway -layers {M8 M9} -cut_pitch 0.114
 pdngen
 pdngen -reset
