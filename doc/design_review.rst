@@ -249,8 +249,10 @@ first routing. They were reviewed in the same way, against the requirements and 
        paths from ``clk`` to ``axi_clk`` (the 32 ``s_axil_rdata`` registers) keep an estimated +10 to +20 ps of hold,
        and the flow does not repair hold between the two clocks, so it cannot see or mend a miss there.
      - serious
-     - None yet in the flow. Sign-off times hold at the fast corner alone in both functional modes; a miss there is
-       listed with its figure.
+     - Sign-off times hold at the fast corner alone in both functional modes; a miss there is listed with its
+       figure. The top's repair on global routes holds 15 ps of hold margin, and 23 ps more from ``clk`` into
+       ``axi_clk`` and back, against the routes' shift of about 14 ps from its estimate on the ninth routing
+       (``flow/iecc/grt_repair.tcl``, commit 48df494).
      - Sign-off timing of the routed top (``func_on``, ``func_off``, fast corner). Whole sign-off run on the third
        routing (a route of one router iteration), read endpoint by endpoint from sign-off's timing tables: the 11
        hold misses at FF all start and end in ``clk`` (worst -5.6 ps on a scan-in pin). Every endpoint whose worst
@@ -265,7 +267,8 @@ first routing. They were reviewed in the same way, against the requirements and 
        arrival of 471.8 ps against 468.4 ps for ``clk`` at SS (``runs/2026-12-22-eighth-routing.rst``). On the ninth
        routing, the first route to the router's end, it fails by about as much: hold -12.2 ps at SS (7 endpoints)
        and -10.8 ps at FF from ``clk`` into ``axi_clk`` at ``s_axil_rdata``, read from sign-off's hold tables
-       (``runs/2026-12-22-ninth-routing.rst``).
+       (``runs/2026-12-22-ninth-routing.rst``). The tenth routing, the first with the margins above, is not yet
+       signed off (``runs/2026-12-23-tenth-routing.rst``).
      - open until a clean route passes it
    * - F2
      - In ``scan_shift`` the ``axi_clk`` mux takes ``scan_clk`` straight from its port, so the ``axi_clk`` registers

@@ -267,3 +267,25 @@ each run is in the file named in the first column.
        windows
      - 92,738 logic cells over both levels
      - 38,370 (core)
+   * - `tenth routing <2026-12-23-tenth-routing.rst>`_ (trial B)
+     - 48df494, with a region for the pending table's registers (not kept)
+     - iecc
+     - tree
+     - -134.5 (after the tree, estimate)
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - n/a
+     - 38,370 (core)
+   * - `tenth routing <2026-12-23-tenth-routing.rst>`_
+     - c39da87
+     - iecc
+     - detailed route, read during router iteration 12; not finished here
+     - -23.1 (after the tree, estimate); -32.2 on global routes after their repair
+     - n/a
+     - -15.8 on global routes after their repair, with the shift budgets in the session
+     - 0 after 17 extra iterations
+     - 13 after router iteration 11
+     - 88,649 cells at the top after the repair on global routes
+     - 38,370 (core)
