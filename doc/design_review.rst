@@ -267,8 +267,11 @@ first routing. They were reviewed in the same way, against the requirements and 
        arrival of 471.8 ps against 468.4 ps for ``clk`` at SS (``runs/2026-12-22-eighth-routing.rst``). On the ninth
        routing, the first route to the router's end, it fails by about as much: hold -12.2 ps at SS (7 endpoints)
        and -10.8 ps at FF from ``clk`` into ``axi_clk`` at ``s_axil_rdata``, read from sign-off's hold tables
-       (``runs/2026-12-22-ninth-routing.rst``). The tenth routing, the first with the margins above, is not yet
-       signed off (``runs/2026-12-23-tenth-routing.rst``).
+       (``runs/2026-12-22-ninth-routing.rst``). The tenth routing, built again and signed off with its route stopped
+       after router iteration 8, fails by more: hold -54.5 ps at SS and -40.4 ps at FF from ``axi_clk`` into ``clk``
+       at ``u_csr_axil.base_bytes`` (8 or 9 endpoints). The margins above act on no path between the two clocks,
+       because the tree stage's hold false path between them stays in the later stages' constraints
+       (``runs/2026-12-23-tenth-routing-rebuilt.rst``).
      - open until a clean route passes it
    * - F2
      - In ``scan_shift`` the ``axi_clk`` mux takes ``scan_clk`` straight from its port, so the ``axi_clk`` registers

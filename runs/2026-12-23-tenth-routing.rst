@@ -168,3 +168,6 @@ Next
   routing's -97.4 ps is one).
 * VDD_SW: within the deck's 1.0 um M8 spacing, the top's grid over the partition gains little; the partition's own
   M6 supply pins (more of them, or wider) and the bump phase stay the levers.
+
+That route ended with its machine before its finish. The same sources were built again from an empty build folder,
+with the router stopped after iteration 8, and signed off: see ``runs/2026-12-23-tenth-routing-rebuilt.rst``.

@@ -281,11 +281,33 @@ each run is in the file named in the first column.
    * - `tenth routing <2026-12-23-tenth-routing.rst>`_
      - c39da87
      - iecc
-     - detailed route, read during router iteration 12; not finished here
+     - detailed route, read during router iteration 12; ended with its machine before its finish
      - -23.1 (after the tree, estimate); -32.2 on global routes after their repair
      - n/a
      - -15.8 on global routes after their repair, with the shift budgets in the session
      - 0 after 17 extra iterations
      - 13 after router iteration 11
      - 88,649 cells at the top after the repair on global routes
+     - 38,370 (core)
+   * - `tenth routing rebuilt <2026-12-23-tenth-routing-rebuilt.rst>`_
+     - 6cf722f
+     - check_cache
+     - sign-off (SIGNOFF PASS, 27 checks), from an empty build folder
+     - +0.9 (sign-off)
+     - n/a
+     - +1.2 (sign-off)
+     - n/a
+     - 0
+     - 7,248 at synthesis
+     - 9,414 (core)
+   * - `tenth routing rebuilt <2026-12-23-tenth-routing-rebuilt.rst>`_
+     - 6cf722f
+     - iecc
+     - sign-off on a route stopped after router iteration 8 (SIGNOFF FAIL, 23 checks passing; LVS fails on one short)
+     - -77.4 (sign-off, 415 endpoints)
+     - -11.88 (sign-off)
+     - -54.5 at SS from axi_clk into clk (sign-off)
+     - 0 after 17 extra iterations
+     - 16 (sign-off's routing check); the kit's deck passes
+     - 98,053 logic cells over both levels; 88,649 placed at the top
      - 38,370 (core)
