@@ -1,5 +1,5 @@
 The tenth routing built again from an empty build folder, its router stopped after iteration 8, and signed off
-============================================================================================================
+==============================================================================================================
 
 The tenth routing's detailed route (``runs/2026-12-23-tenth-routing.rst``) ended with its machine, before its
 finish. This record covers the same sources (commit 6cf722f) built again from an empty build folder on a new machine:
