@@ -35,6 +35,24 @@ foreach step {1 2} {
     -buffer_name bank_clock_delay_$step
 }
 puts "Repair: bank read registers' clock passes two delay buffers"
+
+# Clock the pending table's staging registers later the same way. Their gate hangs on a branch that reaches them
+# about 80 ps before the tree's reference arrival (414 ps against 495.6 ps on the tenth routing's global routes), and
+# the dp_rd_tag paths into stage_line were the second worst setup group at sign-off (-77.3 ps). Timed on those global
+# routes, the two buffers took the worst path into stage_line from -67.4 to -23.7 ps, and the staging registers' own
+# cycle-1 path into fill_valid from +40.2 to -8.4 ps, which the setup repair below then sees; the shift paths into
+# stage_leader lost 43 ps of hold, which the hold repair below pads.
+set stage_gate [$block findInst u_check_sequencer.pending.stage_gate.gate]
+if {$stage_gate eq "NULL"} {
+  error "grt_repair: no clock gate u_check_sequencer.pending.stage_gate.gate"
+}
+set location [lmap value [$stage_gate getLocation] {ord::dbu_to_microns $value}]
+foreach step {1 2} {
+  set clock_net [[$stage_gate findITerm GCLK] getNet]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$clock_net getName] -location $location \
+    -buffer_name stage_clock_delay_$step
+}
+puts "Repair: pending table's staging registers' clock passes two delay buffers"
 estimate_parasitics -global_routing
 report_worst_slack -max
 
@@ -44,7 +62,15 @@ set ::env(SLEW_MARGIN) 25
 set ::env(CAP_MARGIN) 25
 repair_design_helper
 unset ::env(SLEW_MARGIN) ::env(CAP_MARGIN)
+# Setup with a margin of 40 ps on every failing endpoint. On the tenth routing this repair ended at -5.9 ps after
+# 146 moves with the level's bound (the worst tenth of the endpoints, flow/iecc/route.mk), the hold repair and the
+# incremental global route below then left -32.2 ps, and sign-off on the detailed routes read -77.4 ps on 415
+# endpoints: the routes cost about 45 ps against these estimates.
+set ::env(SETUP_SLACK_MARGIN) 40
+set ::env(TNS_END_PERCENT) 100
 repair_timing_helper -setup -max_iterations 600
+unset ::env(SETUP_SLACK_MARGIN)
+set ::env(TNS_END_PERCENT) 10
 
 # Hold misses on nets that also feed other loads: on the seventh routing's global routes the resizer added no hold
 # cell at all (RSZ-0064, 537 endpoints within the margin, worst -46.1 ps from the dp_rd_tag ports into the bank read
@@ -85,6 +111,16 @@ report_worst_slack -min
 # launch and capture branches part at the tree's root) and -12.8 ps at FF on clk paths into the slot table. So this
 # repair holds a margin of 15 ps instead of the tree's 5 ps, and 15 ps more between the two functional clocks.
 set ::env(HOLD_SLACK_MARGIN) 15
+# Hold from axi_clk into clk is repaired here. The tree stage sets both directions false for hold (flow/iecc/clock.tcl)
+# because, with the slow and fast corners loaded together, the divided clock takes the slow corner's latency up to
+# its divider at the fast corner too. That makes a capture on axi_clk look late, the false 457 ps miss that stage
+# saw, but a launch on axi_clk only later than it is: at the slow corner the figures are right, and at the fast corner
+# they err on the optimistic side. With the exception in place no repair saw these paths, and sign-off on the tenth
+# routing read hold -54.5 ps at SS and -40.4 ps at FF from axi_clk into clk at u_csr_axil.base_bytes. Timed here on
+# the tenth routing's global routes with the exception lifted, the same paths read -169.5 ps at the slow corner and
+# -34.5 ps at the fast one, so the repair pads them at least as much as sign-off needs. The direction from clk into
+# axi_clk stays false.
+unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks axi_clk] 0.023
 set_clock_uncertainty -hold -from [get_clocks axi_clk] -to [get_clocks clk] 0.023
 repair_timing_helper -hold -max_buffer_percent 20
@@ -95,12 +131,18 @@ unset_clock_uncertainty -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 # mux's test arc off, so the shift clock's own skew between the two trees is never repaired: in shift the AXI4-Lite
 # tree hangs on the core tree's root, about 170 ps ahead of the core leaves. Sign-off read in scan_shift hold -95.5 ps
 # from the AXI4-Lite registers into core registers (47 endpoints) and output hold -75.0 ps at the AXI4-Lite outputs
-# (ninth routing). Here the shift mode is set as constraints/iecc_scan_shift.sdc sets it (test_mode and scan_en at 1,
-# the test arc on, the outputs and rst_n at least 0 ps after the shift clock's mean arrival) and hold is repaired
-# once more; then the functional setting is restored.
+# (ninth routing). Here the shift mode is set much as constraints/iecc_scan_shift.sdc sets it (test_mode at 1, the
+# test arc on, the outputs and rst_n at least 0 ps after the shift clock's mean arrival) and hold is repaired once
+# more; then the functional setting is restored.
+# scan_en stays free in this pass. Held at 1, it holds every clock gate's SE at 1, and OpenSTA then passes no clock
+# edge through the gate, so the gated registers were left untimed here: on the tenth routing sign-off read -174.1 ps
+# in scan_shift into u_csr_axil.base_bytes, behind base_gate, from the AXI4-Lite registers, which shift clocks about
+# 110 ps earlier than their functional clock since the test input skips the divider. Sign-off checks the D pins of
+# the scan flops in shift too. Free, scan_en also times the capture cycles under test_mode; timed on the tenth
+# routing's global routes before repair, the worst shift hold read -86.6 ps with scan_en held and -243.5 ps free,
+# the base_bytes D pins at -162.2 ps.
 set axi_test_mux [get_cells u_axi_clock_mux.mux]
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 unset_disable_timing -from B1 -to Y $axi_test_mux
 # The shift budgets refer to the register nearest the shift clock's mean arrival, as in sign-off. They stay after
 # the pass: OpenSTA crashes after an input delay with a reference pin is deleted (/opt/signoff/sdc.tcl), and with
@@ -121,7 +163,6 @@ repair_timing_helper -hold -max_buffer_percent 5
 report_worst_slack -min
 set_false_path -hold -from [get_ports rst_n]
 set_disable_timing -from B1 -to Y $axi_test_mux
-unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set ::env(HOLD_SLACK_MARGIN) 5
 
