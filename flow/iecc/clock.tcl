@@ -40,6 +40,13 @@ puts "Clock: repairs kept off the divided clock's source nets [join $source_nets
 # Split the gated branches whose registers lie far apart
 estimate_parasitics -placement
 split_wide_clock_nets 50.0 40.0 BUFx4_ASAP7_75t_L clock_split
+# Give registers far from their leaf buffer a buffer at their centre (the tenth routing's clock slew misses, all on
+# leaves whose buffer the tree builder left 30 to 128 um away)
+localize_far_clock_loads 25.0 BUFx4_ASAP7_75t_L clock_near {u_clock_divider.*}
+
+# Bring the port registers within 30 ps of the mean arrival, short of sign-off's 55.6 ps, since the routes move them
+balance_port_registers clk slow 30e-12 {clk scan_clk test_mode scan_en rst_n} BUFx2_ASAP7_75t_L port_clock_delay \
+  placement
 
 # Budget the ports against the built tree, then repair
 set ::clock_tree_built 1

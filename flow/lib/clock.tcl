@@ -79,10 +79,10 @@ proc hang_memory_clocks {master_name clock corner} {
     set best ""
     set best_distance 0
     foreach name $flops {
-      lassign [[[$block findInst $name] findITerm CLK] getAvgXY] found flop_x flop_y
+      lassign [[[dict get $ports $name] findITerm CLK] getAvgXY] found flop_x flop_y
       set flop_distance [expr {abs($flop_x - $pin_x) + abs($flop_y - $pin_y)}]
       if {$best eq "" || $flop_distance < $best_distance} {
-        set best [$block findInst $name]
+        set best [dict get $ports $name]
         set best_distance $flop_distance
       }
     }
@@ -423,10 +423,10 @@ proc hang_block_clock {inst_name pin_name clock corner latency} {
   set best ""
   set best_distance 0
   foreach name $flops {
-    lassign [[[$block findInst $name] findITerm CLK] getAvgXY] found x y
+    lassign [[[dict get $ports $name] findITerm CLK] getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best [$block findInst $name]
+      set best [dict get $ports $name]
       set best_distance $distance
     }
   }
@@ -456,4 +456,289 @@ proc hang_block_clock {inst_name pin_name clock corner latency} {
   puts [format "Clock: %s/%s on %s; %s registers %.1f ps, block latency %.1f ps, target %.1f ps, pin %s ps" \
     $inst_name $pin_name [$chosen getName] $clock [expr {1e12 * $mean}] [expr {1e12 * $latency}] \
     [expr {1e12 * $target}] [expr {$arrival eq "" ? "untimed" : [format %.1f [expr {1e12 * $arrival}]]}]]
+}
+
+# Far leaf drivers
+
+# Give the registers of a clock net a buffer of their own at their centre where that centre lies more than distance
+# um from the net's driver. The tree builder left some leaf buffers far from their registers: on the tenth routing a
+# BUFx12f drove eight request_mapper registers from 86 um away (181 ps of slew at TT against sign-off's 60 ps), and
+# the 90 clock pins over the limit all hung on 15 nets, ten of them with the registers' centre 30 to 128 um from the
+# driver. Nets marked dont_touch, and nets that clock an instance matching one of skipped (such as the clock
+# divider, whose branch the tree stage chose by its arrival), keep their loads.
+proc localize_far_clock_loads {distance buffer_cell prefix skipped} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $distance]
+  set moves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![clock_cell $driver] || [$net isDoNotTouch]} {
+      continue
+    }
+    set kept 0
+    foreach iterm [$net getITerms] {
+      if {[matches_any [[$iterm getInst] getName] $skipped]} {
+        set kept 1
+      }
+    }
+    if {$kept} {
+      continue
+    }
+    set groups [register_clock_groups $net [ord::microns_to_dbu 100000]]
+    if {[llength $groups] != 1} {
+      continue
+    }
+    set group [lindex $groups 0]
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set cx [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+    set cy [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    lassign [$driver getLocation] dx dy
+    if {abs($cx - $dx) + abs($cy - $dy) > $limit} {
+      lappend moves [list [$net getName] [lmap sink $group {lindex $sink 0}] \
+        [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
+        [ord::dbu_to_microns [expr {abs($cx - $dx) + abs($cy - $dy)}]]]
+    }
+  }
+  set count 0
+  foreach move $moves {
+    lassign $move name pins centre far
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $centre \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    puts [format "Clock: %d registers of %s get %s_%d at their centre, %.1f um from the driver" [llength $pins] \
+      $name $prefix $count $far]
+    incr count
+  }
+  puts "Clock: $count clock nets' registers brought nearer their driver"
+}
+
+# Port registers
+
+# Whether a name matches any of a list of glob patterns
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The registers that the functional ports reach through logic: capture registers of inputs (D pins) and launch
+# registers of outputs, as a dictionary of their database instances by name. Clock, test, scan and reset ports are
+# left out, as the functional modes hold or ignore them.
+proc port_register_instances {skipped_ports} {
+  set registers [dict create]
+  foreach port [all_inputs -no_clocks] {
+    if {[matches_any [get_full_name $port] $skipped_ports]} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {[get_property $pin is_port] || ![string match */D [get_full_name $pin]]} {
+        continue
+      }
+      dict set registers [get_full_name [$pin instance]] [sta::sta_to_db_inst [$pin instance]]
+    }
+  }
+  foreach port [all_outputs] {
+    if {[matches_any [get_full_name $port] $skipped_ports]} {
+      continue
+    }
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [$pin instance]
+      if {[get_pins -quiet [get_full_name $inst]/CLK] eq ""} {
+        continue
+      }
+      dict set registers [get_full_name $inst] [sta::sta_to_db_inst $inst]
+    }
+  }
+  return $registers
+}
+
+# The gate or mux at the head of a clock net's branch: the first driver up the tree that is no buffer or inverter
+proc clock_branch_head {net} {
+  lassign [clock_net_above $net 1000] top climbed
+  set driver [net_driver $top]
+  return [expr {$driver eq "" ? "port" : [$driver getName]}]
+}
+
+# Bring the port registers of a clock within window seconds of the mean arrival of all its registers at a corner.
+# Early ones get delay buffers on their clock pins, at most three in series. Late ones move to the nearest leaf net
+# under the same gate, within 60 um, whose registers arrive near the mean, or else up their own branch. Sign-off
+# holds the port registers within 5% of the period of the mean (55.6 ps at 900 MHz); on the tenth routing 45 were
+# outside at SS, 19 of them early by up to 79.6 ps on the reorder buffer's read and response branches, the rest
+# late by up to 122.8 ps on the write beat counters' leaves and the bank read registers' delayed branch.
+proc balance_port_registers {clock corner window skipped_ports buffer_cell prefix parasitics} {
+  set block [ord::get_db_block]
+  estimate_parasitics -$parasitics
+  set ports [port_register_instances $skipped_ports]
+  set mean [mean_register_latency $clock $corner]
+  set early {}
+  set late {}
+  set arrivals [dict create]
+  foreach name [dict keys $ports] {
+    set latency [clock_latency [get_pins $name/CLK] $clock $corner]
+    if {$latency eq ""} {
+      continue
+    }
+    dict set arrivals $name $latency
+    if {$latency < $mean - $window} {
+      lappend early $name
+    } elseif {$latency > $mean + $window} {
+      lappend late $name
+    }
+  }
+  puts [format "Clock: %d %s port registers, mean arrival of all %.1f ps; %d before and %d after a %.1f ps window" \
+    [dict size $arrivals] $clock [expr {1e12 * $mean}] [llength $early] [llength $late] [expr {1e12 * $window}]]
+
+  # Late: candidate leaf nets under the same branch head, with their registers' mean arrival
+  if {[llength $late]} {
+    set leaves [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq "" || ![clock_cell $driver]} {
+        continue
+      }
+      dict lappend leaves [$net getName] $pin
+    }
+    set candidates {}
+    dict for {name pins} $leaves {
+      set sum 0.0
+      set count 0
+      foreach pin [lrange $pins 0 3] {
+        set latency [clock_latency $pin $clock $corner]
+        if {$latency ne ""} {
+          set sum [expr {$sum + $latency}]
+          incr count
+        }
+      }
+      if {!$count} {
+        continue
+      }
+      set arrival [expr {$sum / $count}]
+      if {abs($arrival - $mean) > $window / 2} {
+        continue
+      }
+      set net [$block findNet $name]
+      lassign [[net_driver $net] getLocation] x y
+      lappend candidates [list $name [clock_branch_head $net] $x $y $arrival]
+    }
+    set moved 0
+    foreach name $late {
+      set iterm [[dict get $ports $name] findITerm CLK]
+      set head [clock_branch_head [$iterm getNet]]
+      lassign [[dict get $ports $name] getLocation] x y
+      set best ""
+      set best_distance 0
+      foreach candidate $candidates {
+        lassign $candidate net_name net_head nx ny arrival
+        if {$net_head ne $head || $net_name eq [[$iterm getNet] getName]} {
+          continue
+        }
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net_name
+          set best_distance $distance
+        }
+      }
+      if {$best eq "" || $best_distance > [ord::microns_to_dbu 60]} {
+        # No such leaf near: take the branch above the register's own leaf whose driver's output comes nearest
+        # the mean, as the divider's clock is taken
+        set net [$iterm getNet]
+        set target [expr {$mean - [dict get $arrivals $name] + [clock_latency [get_pins \
+          [[net_driver $net] getName]/Y] $clock $corner]}]
+        set best_error ""
+        for {set level 1} {$level < 8} {incr level} {
+          lassign [clock_net_above $net 1] above climbed
+          if {!$climbed} {
+            break
+          }
+          set net $above
+          set driver [net_driver $net]
+          if {$driver eq "" || ![clock_cell $driver]} {
+            break
+          }
+          set arrival [clock_latency [get_pins [$driver getName]/Y] $clock $corner]
+          if {$arrival eq ""} {
+            break
+          }
+          set error [expr {abs($arrival - $target)}]
+          if {$best_error eq "" || $error < $best_error} {
+            set best [$net getName]
+            set best_error $error
+          }
+        }
+        if {$best eq "" || $best eq [[$iterm getNet] getName]} {
+          puts [format "Clock: late port register %s (%.1f ps) finds no earlier branch under %s" $name \
+            [expr {1e12 * [dict get $arrivals $name]}] $head]
+          continue
+        }
+        puts [format "Clock: late port register %s (%.1f ps) moves up its branch to %s" $name \
+          [expr {1e12 * [dict get $arrivals $name]}] $best]
+      }
+      $iterm disconnect
+      $iterm connect [$block findNet $best]
+      incr moved
+    }
+    sta::network_changed_non_sdc
+    estimate_parasitics -$parasitics
+    puts "Clock: $moved late port registers moved to leaves near the mean arrival"
+  }
+
+  # Early: delay buffers on their clock pins, net by net, until they reach the window
+  set count 0
+  for {set round 0} {$round < 3 && [llength $early]} {incr round} {
+    set nets [dict create]
+    foreach name $early {
+      dict lappend nets [[[[dict get $ports $name] findITerm CLK] getNet] getName] $name
+    }
+    dict for {net names} $nets {
+      set pins [lmap name $names {get_pins $name/CLK}]
+      set xs [lmap name $names {lindex [[dict get $ports $name] getLocation] 0}]
+      set ys [lmap name $names {lindex [[dict get $ports $name] getLocation] 1}]
+      set centre [list [ord::dbu_to_microns [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]] \
+        [ord::dbu_to_microns [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $centre \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+      incr count
+    }
+    estimate_parasitics -$parasitics
+    set still {}
+    foreach name $early {
+      set latency [clock_latency [get_pins $name/CLK] $clock $corner]
+      if {$latency ne "" && $latency < $mean - $window} {
+        lappend still $name
+      }
+    }
+    set early $still
+  }
+  puts "Clock: $count delay buffers on early port registers' clocks, [llength $early] still early"
+  set outside 0
+  set worst 0.0
+  set mean [mean_register_latency $clock $corner]
+  foreach name [dict keys $arrivals] {
+    set off [expr {abs([clock_latency [get_pins $name/CLK] $clock $corner] - $mean)}]
+    if {$off > $worst} {
+      set worst $off
+    }
+    if {$off > $window} {
+      incr outside
+    }
+  }
+  puts [format "Clock: after, mean %.1f ps, %d port registers outside the window, worst %.1f ps from the mean" \
+    [expr {1e12 * $mean}] $outside [expr {1e12 * $worst}]]
 }
