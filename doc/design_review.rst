@@ -271,8 +271,11 @@ first routing. They were reviewed in the same way, against the requirements and 
        after router iteration 8, fails by more: hold -54.5 ps at SS and -40.4 ps at FF from ``axi_clk`` into ``clk``
        at ``u_csr_axil.base_bytes`` (8 or 9 endpoints). The margins above act on no path between the two clocks,
        because the tree stage's hold false path between them stays in the later stages' constraints
-       (``runs/2026-12-23-tenth-routing-rebuilt.rst``).
-     - open until a clean route passes it
+       (``runs/2026-12-23-tenth-routing-rebuilt.rst``). The repair on global routes now lifts that exception from
+       ``axi_clk`` into ``clk`` before its hold pass (commit 426c9b6). On the eleventh routing (router stopped after
+       iteration 8) every hold check passes: +0.4 ps at FF and +11.4 ps at SS in both functional modes, with the
+       ``s_axil_rdata`` registers' output hold at +17.9 ps or more (``runs/2026-12-23-eleventh-routing.rst``).
+     - passes on the eleventh routing; open until a clean route passes it
    * - F2
      - In ``scan_shift`` the ``axi_clk`` mux takes ``scan_clk`` straight from its port, so the ``axi_clk`` registers
        are clocked about 400 ps before the ``clk`` registers. Hold repair in the flow's session, which leaves
@@ -285,8 +288,12 @@ first routing. They were reviewed in the same way, against the requirements and 
        core reset synchronizer and output hold -231 ps at ``s_axil_rdata``, both timed against the mean arrival of
        ``scan_clk``.
      - Sign-off ``scan_shift`` hold and removal on the next routed top; the delay cells on the ``u_csr_axil`` paths.
-       The bench, coverage and mutants pass on the changed RTL.
-     - fixed in RTL, open until a routed top is timed
+       The bench, coverage and mutants pass on the changed RTL. On the tenth routing rebuilt, removal passed but
+       hold missed by -174.1 ps into the gated ``u_csr_axil.base_bytes`` registers, since the flow's shift pass held
+       ``scan_en`` at 1, which closes every clock gate in OpenSTA. With ``scan_en`` free in that pass (commit
+       426c9b6), the eleventh routing passes hold (+11.4 ps at SS), output hold and removal in ``scan_shift``
+       (``runs/2026-12-23-eleventh-routing.rst``).
+     - fixed in RTL; passes on the eleventh routing, a route stopped after router iteration 8
    * - F3
      - The plan's forward path assumed three stages of about 110 um with ``rd2`` midway, which no script places, and
        gave no budget for the corrected beat's write to the macros, now 150 to 190 um away. It quoted tree figures

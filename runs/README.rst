@@ -311,3 +311,15 @@ each run is in the file named in the first column.
      - 16 (sign-off's routing check); the kit's deck passes
      - 98,053 logic cells over both levels; 88,649 placed at the top
      - 38,370 (core)
+   * - `eleventh routing <2026-12-23-eleventh-routing.rst>`_
+     - 426c9b6
+     - iecc
+     - sign-off on a route stopped after router iteration 8 (SIGNOFF FAIL, 22 checks passing; hold passes in every
+       mode; LVS fails on three shorts)
+     - -59.6 (sign-off, 349 endpoints)
+     - -4.89 (sign-off)
+     - +0.4 at FF (sign-off)
+     - 0 (global routes of the tenth routing rebuilt)
+     - 21 (sign-off's routing check); one V4 marker in the kit's deck
+     - 98,247 logic cells over both levels; 88,843 placed at the top
+     - 38,370 (core)

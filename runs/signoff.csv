@@ -25,17 +25,17 @@ iecc,bench_read_beats_per_cycle,1
 iecc,bench_read_flag_latency,5
 iecc,bench_read_then_write_beats_per_cycle,0.29
 iecc,bench_write_beats_per_cycle,1
-iecc,cell_area_um2,13350.7
+iecc,cell_area_um2,13370.1
 iecc,core_area_um2,38370
 iecc,die_area_um2,39272.3
 iecc,excepted_endpoints,24
 iecc,exceptions,11
-iecc,hold_slack_ns,-0.17413
+iecc,hold_slack_ns,0.000358
 iecc,max_delays_ns,1.111
 iecc,period_ns,1.111
-iecc,power_mw,109.578
+iecc,power_mw,109.583
 iecc,random_read_rate,0.372
-iecc,setup_slack_ns,-0.077377
+iecc,setup_slack_ns,-0.059576
 iecc,synth_cells,68297
 iecc,timed_endpoints,97858
-iecc,wire_length_um,882322
+iecc,wire_length_um,882600
