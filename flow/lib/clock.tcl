@@ -79,10 +79,10 @@ proc hang_memory_clocks {master_name clock corner} {
     set best ""
     set best_distance 0
     foreach name $flops {
-      lassign [[[dict get $ports $name] findITerm CLK] getAvgXY] found flop_x flop_y
+      lassign [[[$block findInst $name] findITerm CLK] getAvgXY] found flop_x flop_y
       set flop_distance [expr {abs($flop_x - $pin_x) + abs($flop_y - $pin_y)}]
       if {$best eq "" || $flop_distance < $best_distance} {
-        set best [dict get $ports $name]
+        set best [$block findInst $name]
         set best_distance $flop_distance
       }
     }
@@ -423,10 +423,10 @@ proc hang_block_clock {inst_name pin_name clock corner latency} {
   set best ""
   set best_distance 0
   foreach name $flops {
-    lassign [[[dict get $ports $name] findITerm CLK] getAvgXY] found x y
+    lassign [[[$block findInst $name] findITerm CLK] getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best [dict get $ports $name]
+      set best [$block findInst $name]
       set best_distance $distance
     }
   }
