@@ -233,8 +233,9 @@ the protocol models required.
    mask). Its bank-word update waits further, until those reads have been decoded (decode mask).
 2. A data read of block X is sent only after every older write to X has had both commands accepted and, if that write
    hit, its word written into the bank. Each read records the older writes to its block at acceptance (block mask).
-   The partition reports each completed write-through word with a pulse on ``update_written``, in push order and
-   through the clamps.
+   A hit or a read with ECC disabled waits in its slot until its block mask is clear, and the ``sch_rd`` arbiter takes
+   such reads in turn by slot, so a held read holds up no read of another block. The partition reports each completed
+   write-through word with a pulse on ``update_written``, in push order and through the clamps.
 3. A leader's check read of line C is sent only after every older write to a block of C has had its check command
    accepted (line mask). A read miss merges with the active leader of C only while the leader's check read has not
    returned and no write to C has been accepted since the leader's read was accepted. Each leader keeps a

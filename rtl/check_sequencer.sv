@@ -208,7 +208,6 @@ module check_sequencer
   logic [1:0]               entries_released;
   logic                     hit_request;
   logic                     hit_grant;
-  logic                     hit_valid;
   logic [5:0]               hit_slot;
   logic                     data_request;
   logic [5:0]               data_slot;
@@ -446,19 +445,17 @@ module check_sequencer
     .beat_released        (beat_freed)
   );
 
-  // Queue hit reads and reads with ECC off for their data read
+  // Hold hit reads and reads with ECC off until their data read is picked
   hit_queue hits (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .push       (dispatch_read & queue_hit),
-    .push_slot  (free_slot),
-    .pop        (hit_grant),
-    .head_valid (hit_valid),
-    .head_slot  (hit_slot)
+    .clk             (clk),
+    .reset           (reset),
+    .push            (dispatch_read & queue_hit),
+    .push_slot       (free_slot),
+    .unblocked_slots (unblocked_slots),
+    .grant           (hit_grant),
+    .request         (hit_request),
+    .request_slot    (hit_slot)
   );
-
-  assign hit_request = hit_valid & unblocked_slots[hit_slot];
 
   // Arbitrate sch_rd
   read_arbiter #(

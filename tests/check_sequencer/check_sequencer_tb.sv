@@ -452,6 +452,8 @@ module check_sequencer_tb;
   int           sch_rd_hold;
   int           sch_wr_hold;
   int           return_delay;
+  logic [39:6]  slow_block;
+  int           slow_delay;
   logic         return_busy;
   return_t      return_current;
 
@@ -497,7 +499,8 @@ module check_sequencer_tb;
       command_t command;
       command = command_queue[0];
       if (command.read && !command.check) begin
-        return_queue.push_back('{cycle + RETURN_LATENCY + return_delay + (stress ? $urandom_range(0, 24) : 0), command.tag, read_data(command.addr)});
+        return_queue.push_back('{cycle + RETURN_LATENCY + return_delay + (command.addr == slow_block ? slow_delay : 0)
+                                 + (stress ? $urandom_range(0, 24) : 0), command.tag, read_data(command.addr)});
       end else if (command.read) begin
         logic [511:0] line;
         for (int lane = 0; lane < 8; lane++) begin
@@ -1030,6 +1033,8 @@ module check_sequencer_tb;
     sch_rd_hold = 0;
     sch_wr_hold = 0;
     return_delay = 0;
+    slow_block = '1;
+    slow_delay = 0;
     fill_ready_hold = 0;
     partition_stuck = 1'b0;
     inject_armed = 1'b0;
@@ -1155,6 +1160,77 @@ module check_sequencer_tb;
     end
     word_delay_min = 0;
     word_delay_max = 3;
+
+    // Rule 2 holds only reads of the written block: hits and ECC-off reads of other blocks are sent past it
+    $display("check_sequencer unit: reads past a read held by late write beats");
+    for (int ecc_off = 0; ecc_off < 2; ecc_off++) begin
+      logic [39:6] held;
+      logic [39:6] neighbour;
+      logic [39:6] other;
+      string       mode;
+      mode = "on";
+      if (ecc_off) begin
+        mode = "off";
+      end
+      held = ecc_off ? 34'h0_0002_1000 : 34'h0_0002_3002;
+      neighbour = {held[39:9], 3'd5};
+      other = ecc_off ? 34'h0_0002_5001 : 34'h0_0002_7001;
+      ecc_enable = !ecc_off;
+      cache_usable = !ecc_off;
+      if (!ecc_off) begin
+        preload(held, 1'b0);
+        preload(other, 1'b1);
+      end
+      mark = command_log.size();
+      beats_stalled = 1'b1;
+      send(1'b1, {held, 6'd0}, {16{$urandom()}});
+      send(1'b0, {held, 6'd0});
+      send(1'b0, {other, 6'd0});
+      send(1'b0, {neighbour, 6'd0});
+      wait_cycles(100);
+      if (find_command(1'b1, 1'b0, held, mark) >= 0) begin
+        fail("late write beats: read sent ahead of the older write to its block");
+      end
+      if (find_command(1'b1, 1'b0, other, mark) < 0) begin
+        fail($sformatf("late write beats, ECC %s: read of another line held behind the read of the written block", mode));
+      end
+      if (find_command(1'b1, 1'b0, neighbour, mark) < 0) begin
+        fail($sformatf("late write beats, ECC %s: read of another block of the line held behind the read of the written block",
+                       mode));
+      end
+      beats_stalled = 1'b0;
+      settle();
+      ecc_enable = 1'b1;
+      cache_usable = 1'b1;
+    end
+
+    // A slow return of X holds a write hit's word to X (rule 1) and a younger read of X (rule 2), and no other read
+    $display("check_sequencer unit: reads past a read held by a slow return");
+    begin
+      logic [39:6] slow;
+      logic [39:6] other;
+      slow = 34'h0_0002_9083;
+      other = 34'h0_0002_D186;
+      preload(slow, 1'b0);
+      preload(other, 1'b0);
+      slow_block = slow;
+      slow_delay = 300;
+      mark = command_log.size();
+      send(1'b0, {slow, 6'd0});
+      send(1'b1, {slow, 6'd0}, {16{$urandom()}});
+      send(1'b0, {slow, 6'd0});
+      send(1'b0, {other, 6'd0});
+      wait_cycles(150);
+      if (count_commands(1'b1, 1'b0, slow, mark) != 1) begin
+        fail("slow return: read of X sent ahead of the write hit's word to X");
+      end
+      if (find_command(1'b1, 1'b0, other, mark) < 0) begin
+        fail("slow return: read of an unwritten block held behind the read of X");
+      end
+      settle();
+      slow_block = '1;
+      slow_delay = 0;
+    end
 
     // R2: a write into a line whose fill is outstanding; the fill is not installed
     $display("check_sequencer unit: write into a line with its fill outstanding");
