@@ -230,7 +230,8 @@ used at decode belongs to the data that was read. The rules below include the am
 the protocol models required.
 
 1. A write to block X sends its commands only after every older read of X has had its data read accepted (accept
-   mask). Its bank-word update waits further, until those reads have been decoded (decode mask).
+   mask). Its bank-word update waits further, until those reads have been decoded (decode mask). Write-hit words go
+   to the partition oldest first among those whose decode mask is clear, which keeps the words of one block in order.
 2. A data read of block X is sent only after every older write to X has had both commands accepted and, if that write
    hit, its word written into the bank. Each read records the older writes to its block at acceptance (block mask).
    A hit or a read with ECC disabled waits in its slot until its block mask is clear, and the ``sch_rd`` arbiter takes

@@ -123,7 +123,15 @@ module write_queue
   logic                     command_phase;
   logic [INDEX-1:0]         drain_pointer;
   logic                     drain_phase;
-  logic [INDEX-1:0]         update_pointer;
+  logic [INDEX-1:0]         update_entry;
+  logic                     update_armed;
+  logic [WRITE_ENTRIES-1:0] update_selected;
+  logic [WRITE_ENTRIES-1:0] update_candidates;
+  logic [WRITE_ENTRIES-1:0] at_or_above_head;
+  logic                     update_found;
+  logic [INDEX:0]           update_double_index;
+  logic [INDEX-1:0]         update_pick;
+  logic                     update_load;
   logic [INDEX-1:0]         order [WRITE_ENTRIES];
   logic [INDEX-1:0]         order_tail;
   logic [INDEX-1:0]         order_head;
@@ -145,8 +153,6 @@ module write_queue
   logic                     data_clock;
   logic                     response_ready;
   logic                     response_load;
-  logic                     update_pending;
-  logic                     update_skip;
   logic                     update_push;
   logic                     head_free;
 
@@ -442,37 +448,56 @@ module write_queue
     end
   end
 
-  // Push write-hit words in order once older reads of the block are decoded
-  assign update_pending = valid[update_pointer] & ~update_done[update_pointer];
-  assign update_skip = update_pending & ~hit[update_pointer];
-  assign update_push = update_pending & hit[update_pointer] & beat_first[update_pointer] & beat_second[update_pointer]
-                     & decode_clear[update_pointer] & update_ready;
-
+  // Pick the oldest write-hit word whose older reads of its block are decoded, a cycle ahead of its push.
+  // Words of one block stay in order, because an older hit of the block is ready whenever a younger one is.
   always_comb begin
     for (int entry = 0; entry < WRITE_ENTRIES; entry++) begin
-      passed[entry] = (update_skip | update_push) & (update_pointer == INDEX'(entry));
+      update_selected[entry] = update_armed & (update_entry == INDEX'(entry));
+      at_or_above_head[entry] = INDEX'(entry) >= head;
+      passed[entry] = update_push & update_selected[entry];
+    end
+  end
+
+  assign update_candidates = valid & hit & ~update_done & beat_first & beat_second & decode_clear & ~update_selected;
+
+  priority_encoder #(
+    .WIDTH (2 * WRITE_ENTRIES)
+  ) update_picker (
+    .request ({update_candidates, update_candidates & at_or_above_head}),
+    .found   (update_found),
+    .index   (update_double_index)
+  );
+
+  assign update_pick = INDEX'(update_double_index - ((update_double_index >= (INDEX + 1)'(WRITE_ENTRIES)) ? WRITE_ENTRIES : 0));
+
+  assign update_push = update_armed & update_ready;
+  assign update_load = ~update_armed | update_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_armed <= 1'b0;
+    end else if (update_load) begin
+      update_armed <= update_found;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      update_pointer <= '0;
-    end else if (update_skip | update_push) begin
-      update_pointer <= update_pointer + 1'b1;
+    if (update_load & update_found) begin
+      update_entry <= update_pick;
     end
   end
 
   assign update_valid = update_push;
-  assign update_set = block[update_pointer][15:9];
-  assign update_way = way[update_pointer];
-  assign update_lane = block[update_pointer][8:6];
-  assign update_word = {word_second[update_pointer], word_first[update_pointer]};
+  assign update_set = block[update_entry][15:9];
+  assign update_way = way[update_entry];
+  assign update_lane = block[update_entry][8:6];
+  assign update_word = {word_second[update_entry], word_first[update_entry]};
 
   // Match each written pulse to the oldest pushed word.
   // Pulses come in push order, and a word is pushed only while its entry is valid, so at most WRITE_ENTRIES wait.
   always_ff @(posedge clk) begin
     if (update_push) begin
-      order[order_tail] <= update_pointer;
+      order[order_tail] <= update_entry;
     end
   end
 
@@ -510,8 +535,7 @@ module write_queue
   assign updates_pending = |(valid & hit & ~written);
 
   // Free the head once every step is done
-  assign head_free = valid[head] & commands_done[head] & drained[head] & responded[head] & update_done[head]
-                   & (~hit[head] | written[head]);
+  assign head_free = valid[head] & commands_done[head] & drained[head] & responded[head] & (~hit[head] | written[head]);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -1204,14 +1204,17 @@ module check_sequencer_tb;
       cache_usable = 1'b1;
     end
 
-    // A slow return of X holds a write hit's word to X (rule 1) and a younger read of X (rule 2), and no other read
+    // A slow return of X holds a write hit's word to X (rule 1) and a younger read of X (rule 2), and nothing else
     $display("check_sequencer unit: reads past a read held by a slow return");
     begin
       logic [39:6] slow;
+      logic [39:6] written;
       logic [39:6] other;
       slow = 34'h0_0002_9083;
+      written = 34'h0_0002_B104;
       other = 34'h0_0002_D186;
       preload(slow, 1'b0);
+      preload(written, 1'b1);
       preload(other, 1'b0);
       slow_block = slow;
       slow_delay = 300;
@@ -1219,6 +1222,8 @@ module check_sequencer_tb;
       send(1'b0, {slow, 6'd0});
       send(1'b1, {slow, 6'd0}, {16{$urandom()}});
       send(1'b0, {slow, 6'd0});
+      send(1'b1, {written, 6'd0}, {16{$urandom()}});
+      send(1'b0, {written, 6'd0});
       send(1'b0, {other, 6'd0});
       wait_cycles(150);
       if (count_commands(1'b1, 1'b0, slow, mark) != 1) begin
@@ -1227,9 +1232,31 @@ module check_sequencer_tb;
       if (find_command(1'b1, 1'b0, other, mark) < 0) begin
         fail("slow return: read of an unwritten block held behind the read of X");
       end
+      if (find_command(1'b1, 1'b0, written, mark) < 0) begin
+        fail("slow return: read behind a write hit to another block held until the return of X");
+      end
       settle();
       slow_block = '1;
       slow_delay = 0;
+    end
+
+    // Words of write hits to one block reach the bank in request order, wherever the write entries wrap
+    $display("check_sequencer unit: write hits of one block released together");
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [39:6] block;
+      block = {24'h000033, 7'(trial + 16), 3'(trial)};
+      preload(block, 1'(trial));
+      slow_block = block;
+      slow_delay = 60;
+      send(1'b0, {block, 6'd0});
+      send(1'b1, {block, 6'd0}, {16{$urandom()}});
+      send(1'b1, {block, 6'd0}, {16{$urandom()}});
+      send(1'b1, {24'h000035, 7'(trial + 16), 3'(trial), 6'd0}, {16{$urandom()}});
+      settle();
+      slow_block = '1;
+      slow_delay = 0;
+      send(1'b0, {block, 6'd0});
+      settle();
     end
 
     // R2: a write into a line whose fill is outstanding; the fill is not installed
