@@ -84,7 +84,10 @@
       "+test=backpressure",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=overtaking",
+      "+test=rebase",
+      "+test=reenable"
     ]
   },
   "spec": "doc/plan.rst",

@@ -332,6 +332,7 @@ module iecc_tb;
   bit [511:0] physical_check [bit [33:0]];
   bit [7:0] physical_check_written [bit [33:0]];
   bit [39:0] physical_base;
+  bit [39:0] kept_bases [$];
   bit [511:0] shadow_data [bit [33:0]];
   bit [63:0] shadow_check [bit [33:0]];
 
@@ -353,12 +354,28 @@ module iecc_tb;
     return default_data(block);
   endfunction
 
+  function automatic bit in_region(bit [33:0] line, bit [39:0] base);
+    bit [33:0] offset;
+    offset = line - base[39:6];
+    return offset[33:31] == 3'd0;
+  endfunction
+
+  // Find the region of a check line: the current one, else one kept from an earlier base
+  function automatic bit [39:0] region_of(bit [33:0] line);
+    if (in_region(line, physical_base))
+      return physical_base;
+    foreach (kept_bases[index])
+      if (in_region(line, kept_bases[index]))
+        return kept_bases[index];
+    return physical_base;
+  endfunction
+
   // Unwritten check lanes hold the check word of their block's current data
   function automatic bit [63:0] memory_lane(bit [33:0] line, int lane);
     bit [33:0] offset;
     if (physical_check_written.exists(line) && physical_check_written[line][lane])
       return physical_check[line][64*lane +: 64];
-    offset = line - physical_base[39:6];
+    offset = line - region_of(line)[39:6];
     return block_check(memory_data({offset[30:0], 3'(lane)}));
   endfunction
 
@@ -400,7 +417,7 @@ module iecc_tb;
       offset = line - physical_base[39:6];
       /*verilator unroll_disable*/
       for (int lane = 0; lane < 8; lane++)
-        if (physical_check_written[line][lane])
+        if (physical_check_written[line][lane] && in_region(line, physical_base))
           shadow_check[{offset[30:0], 3'(lane)}] = physical_check[line][64*lane +: 64];
     end
   endfunction
@@ -410,9 +427,40 @@ module iecc_tb;
     if (base == physical_base)
       return;
     physical_base = base;
+    kept_bases.delete();
     physical_check.delete();
     physical_check_written.delete();
     shadow_check.delete();
+  endfunction
+
+  // Move the base under traffic: the new region is initialized, and the old one keeps its words for the
+  // requests accepted before the change
+  function automatic void memory_rebase_live(bit [39:0] base);
+    bit [33:0] lines [$];
+    if (base == physical_base)
+      return;
+    foreach (kept_bases[index])
+      if (kept_bases[index] == base) begin
+        kept_bases.delete(index);
+        break;
+      end
+    kept_bases.push_front(physical_base);
+    physical_base = base;
+    foreach (physical_check_written[line])
+      if (in_region(line, base))
+        lines.push_back(line);
+    foreach (lines[index]) begin
+      physical_check.delete(lines[index]);
+      physical_check_written.delete(lines[index]);
+    end
+    shadow_check.delete();
+  endfunction
+
+  // Store a check word of a block in the region of one base, as the front end will see it there
+  function automatic void seed_lane(bit [33:0] block, bit [39:0] base, bit [63:0] word);
+    memory_write_lane(line_of(block, base), int'(block[2:0]), word);
+    if (base == physical_base)
+      shadow_check[block] = word;
   endfunction
 
   // ------------------------------------------------------------------
@@ -454,8 +502,8 @@ module iecc_tb;
   int write_command_stage;
   int block_reads [bit [33:0]][$];
   int block_writes [bit [33:0]][$];
-  int line_reads [bit [30:0]][$];
-  int line_writes [bit [30:0]][$];
+  int line_reads [bit [33:0]][$];
+  int line_writes [bit [33:0]][$];
   int block_busy [bit [33:0]];
   int read_map [64];
   bit [255:0] write_beat_queue [$];
@@ -884,18 +932,18 @@ module iecc_tb;
       end
   endfunction
 
-  function automatic void remove_line_entry(bit write, bit [30:0] offset, int value);
+  function automatic void remove_line_entry(bit write, bit [33:0] line, int value);
     if (write) begin
-      for (int index = 0; index < line_writes[offset].size(); index++)
-        if (line_writes[offset][index] == value) begin
-          line_writes[offset].delete(index);
+      for (int index = 0; index < line_writes[line].size(); index++)
+        if (line_writes[line][index] == value) begin
+          line_writes[line].delete(index);
           return;
         end
     end
     else begin
-      for (int index = 0; index < line_reads[offset].size(); index++)
-        if (line_reads[offset][index] == value) begin
-          line_reads[offset].delete(index);
+      for (int index = 0; index < line_reads[line].size(); index++)
+        if (line_reads[line][index] == value) begin
+          line_reads[line].delete(index);
           return;
         end
     end
@@ -951,7 +999,6 @@ module iecc_tb;
   function automatic void on_request_accepted();
     int seq;
     bit [33:0] block;
-    bit [33:0] offset;
     if (request_queue.size() == 0) begin
       fail("fe_req accepted with nothing offered");
       return;
@@ -963,7 +1010,6 @@ module iecc_tb;
     records[seq].refused = config_ecc && (block >= config_base[39:6]);
     records[seq].ecc_off = !config_ecc;
     records[seq].line = line_of(block, config_base);
-    offset = records[seq].line - config_base[39:6];
     accepted_requests++;
     last_progress = cycle;
     if (records[seq].write) begin
@@ -976,7 +1022,7 @@ module iecc_tb;
         write_command_queue.push_back(seq);
         block_writes[block].push_back(seq);
         if (!records[seq].ecc_off)
-          line_writes[offset[30:0]].push_back(seq);
+          line_writes[records[seq].line].push_back(seq);
         // A write with ECC off leaves the block's check word as it was
         if (records[seq].ecc_off)
           shadow_check[block] = shadow_check_of(block);
@@ -993,7 +1039,7 @@ module iecc_tb;
       if (!records[seq].refused) begin
         block_reads[block].push_back(seq);
         if (!records[seq].ecc_off)
-          line_reads[offset[30:0]].push_back(seq);
+          line_reads[records[seq].line].push_back(seq);
       end
     end
   endfunction
@@ -1209,6 +1255,15 @@ module iecc_tb;
       address_order.delete(addr);
   endfunction
 
+  // Find a waiting read with ECC of one line index, under whatever base it was accepted
+  function automatic int read_of_index(bit [30:0] index);
+    foreach (line_reads[line])
+      foreach (line_reads[line][position])
+        if (records[line_reads[line][position]].block[33:3] == index)
+          return line_reads[line][position];
+    return -1;
+  endfunction
+
   function automatic void on_read_command();
     bit [33:0] addr;
     bit [33:0] offset;
@@ -1235,10 +1290,8 @@ module iecc_tb;
         void'(block_reads[addr].pop_front());
         records[seq].command_cycle = cycle;
         records[seq].read_tag = sch_rd_tag;
-        if (!records[seq].ecc_off) begin
-          offset = records[seq].line - config_base[39:6];
-          remove_line_entry(1'b0, offset[30:0], seq);
-        end
+        if (!records[seq].ecc_off)
+          remove_line_entry(1'b0, records[seq].line, seq);
       end
       read_map[sch_rd_tag[5:0]] = seq;
       latency = random_range(latency_min, latency_max);
@@ -1250,13 +1303,20 @@ module iecc_tb;
         check_reads_by_line[addr] = 0;
       check_reads_by_line[addr]++;
       offset = addr - config_base[39:6];
-      if (addr < config_base[39:6])
+      if (line_reads.exists(addr) && line_reads[addr].size() > 0) begin
+        if (line_writes.exists(addr) && line_writes[addr].size() > 0 && line_writes[addr][0] < line_reads[addr][0])
+          fail($sformatf("rule 3: check read of line 0x%0h before an older write's check command", {addr, 6'd0}));
+      end
+      else if (addr < config_base[39:6])
         fail($sformatf("check read of 0x%0h outside the check region", {addr, 6'd0}));
-      else if (!line_reads.exists(offset[30:0]) || line_reads[offset[30:0]].size() == 0)
-        fail($sformatf("check read of line 0x%0h with no read of that line waiting", {addr, 6'd0}));
-      else if (line_writes.exists(offset[30:0]) && line_writes[offset[30:0]].size() > 0 &&
-               line_writes[offset[30:0]][0] < line_reads[offset[30:0]][0])
-        fail($sformatf("rule 3: check read of line 0x%0h before an older write's check command", {addr, 6'd0}));
+      else begin
+        seq = read_of_index(offset[30:0]);
+        if (seq >= 0)
+          fail($sformatf("check read of line 0x%0h for the read of 0x%0h, %s 0x%0h", {addr, 6'd0}, records[seq].addr,
+                         "whose check line under the base at its acceptance is", {records[seq].line, 6'd0}));
+        else
+          fail($sformatf("check read of line 0x%0h with no read of that line waiting", {addr, 6'd0}));
+      end
       seq = -1;
       latency = random_range(check_latency_min, check_latency_max);
     end
@@ -1267,15 +1327,12 @@ module iecc_tb;
   endfunction
 
   function automatic void complete_write_commands(int seq);
-    bit [33:0] offset;
     void'(write_command_queue.pop_front());
     records[seq].commands_done = 1'b1;
     records[seq].command_cycle = cycle;
     remove_block_write(records[seq].block, seq);
-    if (!records[seq].ecc_off) begin
-      offset = records[seq].line - config_base[39:6];
-      remove_line_entry(1'b1, offset[30:0], seq);
-    end
+    if (!records[seq].ecc_off)
+      remove_line_entry(1'b1, records[seq].line, seq);
   endfunction
 
   function automatic void on_write_command();
@@ -1915,6 +1972,21 @@ module iecc_tb;
       config_base = {base[39:6], 6'd0};
       memory_rebase(config_base);
     end
+  endtask
+
+  // Move CHECK_BASE under traffic, while ecc_enable is 0: requests accepted before keep the old region
+  task automatic program_base_live(bit [39:0] base);
+    if (config_ecc)
+      fail("bench error: CHECK_BASE moved while ecc_enable is 1");
+    request_pause = 1'b1;
+    step();
+    while (fe_req_valid)
+      step();
+    reg_write(REG_BASE_LO, {base[31:6], 6'd0});
+    reg_write(REG_BASE_HI, {24'd0, base[39:32]});
+    config_base = {base[39:6], 6'd0};
+    memory_rebase_live(config_base);
+    request_pause = 1'b0;
   endtask
 
   task automatic check_error_registers(string where);
@@ -3809,6 +3881,252 @@ module iecc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // +test=overtaking
+
+  localparam bit [39:0] OVERTAKE_X = 40'h00_1212_1840;
+  localparam bit [39:0] OVERTAKE_Y = 40'h00_4040_5040;
+
+  // Wait for a read's data read; the delay counts from its acceptance, or is -1 after limit cycles
+  task automatic data_read_delay(int seq, int limit, output int delay);
+    while (!records[seq].accepted)
+      step();
+    while (records[seq].command_cycle == 0 && cycle - records[seq].accept_cycle < limit)
+      step();
+    delay = (records[seq].command_cycle == 0) ? -1 : records[seq].command_cycle - records[seq].accept_cycle;
+  endtask
+
+  // Time a read of Y's line alone
+  task automatic lone_read_delay(output int delay);
+    int seq;
+    seq = read_request(OVERTAKE_Y, 8'd4);
+    data_read_delay(seq, 400, delay);
+    wait_idle();
+    $display("[%0d]   a read of 0x%0h alone sends its data read %0d cycles after its acceptance", cycle, OVERTAKE_Y,
+             delay);
+  endtask
+
+  // Reads of X held by rule 2, each followed by a read of Y's line, which only reads of X may hold up. The write to X
+  // waits for its withheld fe_wd beats, or, with late_return, its bank word waits for the decode of an older read of X
+  // whose DRAM return is late. One pair keeps the spacing of the reported case, more pairs come back to back.
+  task automatic held_read_case(string what, bit late_return, int pairs, int alone);
+    int first_seq;
+    int write_seq;
+    int held_seqs [$];
+    int other_seqs [$];
+    bit [39:0] other;
+    int delay;
+    int worst;
+    phase(what);
+    if (late_return) begin
+      latency_min = 400;
+      latency_max = 400;
+      first_seq = read_request(OVERTAKE_X, 8'd1);
+      while (records[first_seq].command_cycle == 0)
+        step();
+      latency_min = 20;
+      latency_max = 20;
+      write_seq = write_request(OVERTAKE_X, 8'd2);
+      while (!records[write_seq].accepted)
+        step();
+      step();
+    end
+    else begin
+      write_data_gap_percent = 100;
+      write_seq = write_request(OVERTAKE_X, 8'd2);
+      while (!records[write_seq].accepted)
+        step();
+      step(8);
+    end
+    /*verilator unroll_disable*/
+    for (int index = 0; index < pairs; index++) begin
+      other = OVERTAKE_Y;
+      other[8:6] = OVERTAKE_Y[8:6] + 3'(index);
+      held_seqs.push_back(read_request(OVERTAKE_X, 8'd3));
+      if (pairs == 1)
+        step();
+      other_seqs.push_back(read_request(other, 8'(4 + index)));
+    end
+
+    // Time every read of Y's line
+    worst = 0;
+    foreach (other_seqs[index]) begin
+      data_read_delay(other_seqs[index], 400, delay);
+      if (delay < 0) begin
+        fail($sformatf("the read of 0x%0h sent no data read within 400 cycles of its acceptance",
+                       records[other_seqs[index]].addr));
+        break;
+      end
+      if (delay > worst)
+        worst = delay;
+    end
+    if (delay >= 0) begin
+      $display("[%0d]   reads of the line of 0x%0h (%0d) send their data reads at most %0d cycles after acceptance",
+               cycle, OVERTAKE_Y, pairs, worst);
+      if (worst > alone + 4)
+        fail($sformatf("a read of the line of 0x%0h sent its data read %0d cycles after its acceptance, %0d alone",
+                       OVERTAKE_Y, worst, alone));
+    end
+    foreach (held_seqs[index])
+      if (records[held_seqs[index]].command_cycle != 0 && !late_return)
+        fail($sformatf("bench timing: the read of 0x%0h left while the write's beats were withheld", OVERTAKE_X));
+    if (late_return && records[first_seq].done)
+      fail("bench timing: the late read returned before the reads of the other line were sent");
+    write_data_gap_percent = 0;
+    wait_idle();
+  endtask
+
+  task automatic test_overtaking();
+    bit [39:0] lines [$];
+    int alone;
+    configure(1'b1, 1'b1);
+    phase("install the check lines of both blocks");
+    lines = '{OVERTAKE_X, OVERTAKE_Y};
+    warm_lines(lines);
+    lone_read_delay(alone);
+    held_read_case("hit of another line behind a read held by a write whose beats are withheld", 1'b0, 1, alone);
+    held_read_case("hit of another line behind a read held by a write hit waiting for a late return", 1'b1, 1, alone);
+    held_read_case("hits of another line between reads held by a write whose beats are withheld", 1'b0, 6, alone);
+    held_read_case("hits of another line between reads held behind a late return", 1'b1, 6, alone);
+    configure(1'b0, 1'b0);
+    phase("time a read with ECC disabled");
+    lone_read_delay(alone);
+    held_read_case("read of another line behind a held read, ECC disabled", 1'b0, 1, alone);
+    held_read_case("reads of another line between held reads, ECC disabled", 1'b0, 6, alone);
+  endtask
+
+  // ------------------------------------------------------------------
+  // +test=rebase
+
+  localparam bit [39:0] REBASE_FIRST = 40'hC0_0000_0000;
+  localparam bit [39:0] REBASE_SECOND = 40'h90_0000_0000;
+
+  function automatic int check_reads_at(bit [39:0] addr, bit [39:0] base);
+    bit [33:0] line;
+    line = line_of(addr[39:6], base);
+    return check_reads_by_line.exists(line) ? check_reads_by_line[line] : 0;
+  endfunction
+
+  // Give a block an uncorrectable check word in one region, so a decode against that region shows
+  function automatic void seed_bad_word(bit [39:0] addr, bit [39:0] base);
+    seed_lane(addr[39:6], base, block_check(memory_data(addr[39:6])) ^ 64'h3);
+  endfunction
+
+  task automatic wait_check_read(bit [39:0] addr, bit [39:0] base, int earlier);
+    int start;
+    start = cycle;
+    while (check_reads_at(addr, base) == earlier) begin
+      if (cycle - start > 400) begin
+        fail($sformatf("the read of 0x%0h sent no check read", addr));
+        stop_with_failure();
+      end
+      step();
+    end
+  endtask
+
+  task automatic test_rebase();
+    bit [39:0] write_addr;
+    bit [39:0] read_addr;
+    bit [39:0] leader_addr;
+    bit [39:0] merged_addr;
+    int read_seq;
+    int merged_seq;
+    int first_reads;
+    int second_reads;
+    configure(1'b0, 1'b0);
+    program_base(REBASE_FIRST);
+    configure(1'b1, 1'b0);
+
+    // A read held by rule 3 behind a write whose beats are withheld, across CTRL=0, a new base and CTRL=1
+    phase("check read held by rule 3 across a CHECK_BASE change");
+    write_addr = 40'h00_1100_0080;
+    read_addr = 40'h00_1100_0140;
+    first_reads = check_reads_at(read_addr, REBASE_FIRST);
+    second_reads = check_reads_at(read_addr, REBASE_SECOND);
+    write_data_gap_percent = 100;
+    void'(write_request(write_addr, 8'd1));
+    read_seq = read_request(read_addr, 8'd2);
+    while (!records[read_seq].accepted)
+      step();
+    step(10);
+    configure_live(1'b0, 1'b0);
+    program_base_live(REBASE_SECOND);
+    seed_bad_word(read_addr, REBASE_SECOND);
+    configure_live(1'b1, 1'b0);
+    $display("[%0d]   CHECK_BASE now 0x%0h, ecc_enable 1; the write's beats follow", cycle, REBASE_SECOND);
+    write_data_gap_percent = 0;
+    wait_idle();
+    if (check_reads_at(read_addr, REBASE_FIRST) != first_reads + 1 ||
+        check_reads_at(read_addr, REBASE_SECOND) != second_reads)
+      fail($sformatf("the read of 0x%0h sent %0d check reads of 0x%0h and %0d of 0x%0h, expected one of the first",
+                     read_addr, check_reads_at(read_addr, REBASE_FIRST) - first_reads,
+                     {line_of(read_addr[39:6], REBASE_FIRST), 6'd0},
+                     check_reads_at(read_addr, REBASE_SECOND) - second_reads,
+                     {line_of(read_addr[39:6], REBASE_SECOND), 6'd0}));
+
+    // A miss accepted under the new base must not merge into a check read sent under the old one
+    phase("miss merging across a CHECK_BASE change");
+    leader_addr = 40'h00_2200_0040;
+    merged_addr = 40'h00_2200_0180;
+    first_reads = check_reads_at(merged_addr, REBASE_FIRST);
+    second_reads = check_reads_at(leader_addr, REBASE_SECOND);
+    return_hold = 1'b1;
+    void'(read_request(leader_addr, 8'd3));
+    wait_check_read(leader_addr, REBASE_SECOND, second_reads);
+    configure_live(1'b0, 1'b0);
+    program_base_live(REBASE_FIRST);
+    seed_bad_word(merged_addr, REBASE_FIRST);
+    configure_live(1'b1, 1'b0);
+    merged_seq = read_request(merged_addr, 8'd4);
+    while (!records[merged_seq].accepted)
+      step();
+    step(30);
+    $display("[%0d]   read of 0x%0h accepted under CHECK_BASE 0x%0h with the check read of 0x%0h outstanding",
+             cycle, merged_addr, REBASE_FIRST, leader_addr);
+    return_hold = 1'b0;
+    wait_idle();
+    if (check_reads_at(merged_addr, REBASE_FIRST) != first_reads + 1)
+      fail($sformatf("the read of 0x%0h sent no check read of 0x%0h and merged into the one of 0x%0h", merged_addr,
+                     {line_of(merged_addr[39:6], REBASE_FIRST), 6'd0}, {line_of(leader_addr[39:6], REBASE_SECOND),
+                     6'd0}));
+  endtask
+
+  // ------------------------------------------------------------------
+  // +test=reenable
+
+  localparam bit [39:0] REENABLE_BASE = 40'h90_0000_0000;
+
+  // A miss whose check line returns after CTRL=2 and CTRL=3, with CHECK_BASE moved between them when move is set.
+  // The fill must be dropped, so a read of another block of the line misses.
+  task automatic late_fill_case(bit [39:0] leader_addr, bit [39:0] probe_addr, bit move);
+    int earlier;
+    phase(move ? "fill returning after CTRL=2, a CHECK_BASE change and CTRL=3" :
+                 "fill returning after CTRL=2 and CTRL=3");
+    earlier = check_reads_of(leader_addr);
+    return_hold = 1'b1;
+    void'(read_request(leader_addr, 8'd1));
+    wait_check_read(leader_addr, config_base, earlier);
+    configure_live(1'b0, 1'b1);
+    if (move) begin
+      program_base_live(REENABLE_BASE);
+      seed_bad_word(probe_addr, REENABLE_BASE);
+    end
+    configure_live(1'b1, 1'b1);
+    step(10);
+    $display("[%0d]   CTRL = 3, the check line of 0x%0h returns now", cycle, leader_addr);
+    return_hold = 1'b0;
+    wait_idle();
+    step(30);
+    probe(probe_addr, 1'b0, move ? "another block of the line, after the fill from the old region" :
+                                   "another block of the line, after its late fill");
+  endtask
+
+  task automatic test_reenable();
+    configure(1'b1, 1'b1);
+    late_fill_case(line_address(24'h003B01, 7'd5, 3'd1), line_address(24'h003B01, 7'd5, 3'd6), 1'b0);
+    late_fill_case(line_address(24'h003B02, 7'd6, 3'd2), line_address(24'h003B02, 7'd6, 3'd0), 1'b1);
+  endtask
+
+  // ------------------------------------------------------------------
   // One process per test keeps each test's code apart
 
   event start_test;
@@ -3894,6 +4212,30 @@ module iecc_tb;
     end
   end
 
+  initial begin : run_overtaking
+    @(start_test);
+    if (test_name == "overtaking") begin
+      test_overtaking();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_rebase
+    @(start_test);
+    if (test_name == "rebase") begin
+      test_rebase();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : run_reenable
+    @(start_test);
+    if (test_name == "reenable") begin
+      test_reenable();
+      test_finished = 1'b1;
+    end
+  end
+
   // ------------------------------------------------------------------
   // Main sequence
 
@@ -3918,7 +4260,7 @@ module iecc_tb;
     if (test_name != "registers")
       program_base(CHECK_BASE);
     if (!(test_name inside {"stream", "latency", "errors", "workload", "hazards", "resets", "power", "registers",
-                            "backpressure", "random"})) begin
+                            "backpressure", "random", "overtaking", "rebase", "reenable"})) begin
       fail($sformatf("unknown test %s", test_name));
       stop_with_failure();
     end
