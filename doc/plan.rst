@@ -115,8 +115,9 @@ Read path
 =========
 
 A request is accepted only when a read slot, a pending entry and a write entry are free, whichever kind it is, so
-that ``fe_req_ready`` does not depend on the request. With ECC enabled, the mapper computes a read's check-line
-address and lane and starts a tag lookup with the set (``addr[15:9]``) and the tag (``addr[39:16]``). The lookup reads
+that ``fe_req_ready`` does not depend on the request. The mapper registers each request with the ECC enable, the
+cache state and the check base of its acceptance. With ECC enabled, it computes the check-line address and lane from
+that base and starts a tag lookup with the set (``addr[15:9]``) and the tag (``addr[39:16]``). The lookup reads
 the tag macro in its first cycle, compares both ways in the second and presents hit and way in the third. The valid
 and LRU bits of all 128 sets are 384 flops in the partition, so a lookup never writes the macro. Valid bits are read
 in the compare cycle, so a lookup never hits a way that a fill cleared as its victim while the tags were read. A read
@@ -129,7 +130,9 @@ stays off the compares. On a hit, the slot records way, set and lane, the line i
 ``sch_rd``. On a miss, the read's pending entry either merges with the active leader of its check line or becomes a
 leader and sends a check read. A read can still merge in cycle 0 of the leader's first returning beat, because the
 words are captured in cycle 1 by the registered leader index. From cycle 1 on, a new miss no longer merges with that
-leader. A check read carries tag bit 6 set and the leader's index in bits 5 to 0, and a data read carries its slot.
+leader. Each pending entry stores its data line (``addr[39:9]``) for merging and the fill, and its check-line address,
+which the check read sends unchanged. A check read carries tag bit 6 set and the leader's index in bits 5 to 0, and a
+data read carries its slot.
 
 When the check line returns, the leader named by the tag and the entries merged with it capture their 64-bit words
 from the beat that carries their lanes. Other leaders of the same line wait for their own check lines. Each entry

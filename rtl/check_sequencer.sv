@@ -11,7 +11,6 @@ module check_sequencer
 
   // configuration
   input  logic         cache_usable,
-  input  logic [39:6]  check_base,
 
   // requests from the mapper, cycle L+2
   input  logic         request_valid,
@@ -215,7 +214,7 @@ module check_sequencer
   logic                     data_grant;
   logic                     check_request;
   logic [INDEX_WIDTH-1:0]   check_entry;
-  logic [39:9]              check_line;
+  logic [39:6]              check_line;
   logic                     check_grant;
   logic                     write_freed;
   logic                     beat_freed;
@@ -353,6 +352,7 @@ module check_sequencer
     .free_entry          (free_entry),
     .dispatch_line       (query_block[39:9]),
     .allocate            (dispatch_read & uses_pending),
+    .allocate_check_line (source.check_line),
     .allocate_lane       (source.block[8:6]),
     .allocate_slot       (free_slot),
     .allocate_line_mask  (query_line_mask),
@@ -467,7 +467,6 @@ module check_sequencer
     .clk           (clk),
     .reset         (reset),
     .scan_en       (scan_en),
-    .check_base    (check_base),
     .hit_request   (hit_request),
     .hit_slot      (hit_slot),
     .hit_grant     (hit_grant),

@@ -406,7 +406,6 @@ module iecc #(
     .reset(core_reset),
     .scan_en(scan_en),
     .cache_usable(cache_usable),
-    .check_base(check_base),
     .request_valid(request_valid),
     .request_write(request_write),
     .request_block(request_block),

@@ -11,6 +11,7 @@ module pending_table #(
   output logic [INDEX_WIDTH-1:0] free_entry,
   input  logic [39:9]            dispatch_line,
   input  logic                   allocate,
+  input  logic [39:6]            allocate_check_line,
   input  logic [2:0]             allocate_lane,
   input  logic [5:0]             allocate_slot,
   input  logic [7:0]             allocate_line_mask,
@@ -42,7 +43,7 @@ module pending_table #(
   // check read requests
   output logic                   check_request,
   output logic [INDEX_WIDTH-1:0] check_entry,
-  output logic [39:9]            check_line,
+  output logic [39:6]            check_line,
   input  logic                   check_grant,
 
   // data read requests
@@ -67,6 +68,7 @@ module pending_table #(
   logic [ENTRIES-1:0]     leader;
   logic [INDEX_WIDTH-1:0] leader_index [ENTRIES];
   logic [39:9]            line [ENTRIES];
+  logic [39:6]            check_address [ENTRIES];
   logic [2:0]             lane [ENTRIES];
   logic [5:0]             slot [ENTRIES];
   logic [63:0]            word [ENTRIES];
@@ -236,6 +238,7 @@ module pending_table #(
     logic                   stored_leader;
     logic [INDEX_WIDTH-1:0] stored_leader_index;
     logic [39:9]            stored_line;
+    logic [39:6]            stored_check_address;
     logic [2:0]             stored_lane;
     logic [5:0]             stored_slot;
     logic [63:0]            stored_word;
@@ -251,6 +254,7 @@ module pending_table #(
       stored_leader <= ~merge;
       stored_leader_index <= merge ? merge_index : INDEX_WIDTH'(entry);
       stored_line <= dispatch_line;
+      stored_check_address <= allocate_check_line;
       stored_lane <= allocate_lane;
       stored_slot <= allocate_slot;
     end
@@ -258,6 +262,7 @@ module pending_table #(
     assign leader[entry] = stored_leader;
     assign leader_index[entry] = stored_leader_index;
     assign line[entry] = stored_line;
+    assign check_address[entry] = stored_check_address;
     assign lane[entry] = stored_lane;
     assign slot[entry] = stored_slot;
 
@@ -368,7 +373,7 @@ module pending_table #(
     .index     (data_entry)
   );
 
-  assign check_line = line[check_entry];
+  assign check_line = check_address[check_entry];
   assign data_slot = slot[data_entry];
 
   // Select the pending check half for the return path

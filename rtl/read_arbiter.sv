@@ -5,7 +5,6 @@ module read_arbiter #(
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   scan_en,
-  input  logic [39:6]            check_base,
 
   // hit reads
   input  logic                   hit_request,
@@ -20,7 +19,7 @@ module read_arbiter #(
   // check reads
   input  logic                   check_request,
   input  logic [INDEX_WIDTH-1:0] check_entry,
-  input  logic [39:9]            check_line,
+  input  logic [39:6]            check_line,
   output logic                   check_grant,
 
   // block address of the picked slot, unless error reporting takes the read
@@ -50,7 +49,7 @@ module read_arbiter #(
   logic                   pick_check;
   logic [5:0]             pick_slot;
   logic [INDEX_WIDTH-1:0] pick_entry;
-  logic [39:9]            pick_line;
+  logic [39:6]            pick_line;
   logic                   pick_advance;
   logic                   pick_load;
   logic                   pick_clock;
@@ -139,7 +138,7 @@ module read_arbiter #(
   );
 
   always_ff @(posedge output_clock) begin
-    sch_rd_addr <= pick_check ? check_base + {3'b000, pick_line} : address_block;
+    sch_rd_addr <= pick_check ? pick_line : address_block;
     sch_rd_tag <= pick_check ? {1'b1, 6'(pick_entry)} : {1'b0, pick_slot};
   end
 

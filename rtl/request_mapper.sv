@@ -77,6 +77,8 @@ module request_mapper
     logic [39:6] block;
     logic [7:0]  id;
     logic        ecc_on;
+    logic        cache_on;
+    logic [39:6] base;
   } intake_t;
 
   typedef struct packed {
@@ -144,6 +146,8 @@ module request_mapper
   assign incoming.block = fe_req_addr;
   assign incoming.id = fe_req_id;
   assign incoming.ecc_on = ecc_enable;
+  assign incoming.cache_on = cache_usable;
+  assign incoming.base = check_base;
 
   // Move the intake pair, main ahead of skid
   assign main_advance = main_valid & (~issue_valid | issue_advance);
@@ -193,17 +197,19 @@ module request_mapper
     skid_stage <= incoming;
   end
 
-  // Refuse the check region while ECC is on
-  assign refused = main_stage.ecc_on & (main_stage.block >= check_base);
+  // Refuse the check region while ECC is on, with the base at acceptance
+  assign refused = main_stage.ecc_on & (main_stage.block >= main_stage.base);
 
   // Map the request
   assign mapped.write = main_stage.write;
   assign mapped.block = main_stage.block;
-  assign mapped.check_line = check_base + {3'b000, main_stage.block[39:9]};
+  assign mapped.check_line = main_stage.base + {3'b000, main_stage.block[39:9]};
   assign mapped.id = main_stage.id;
   assign mapped.refused = refused;
   assign mapped.ecc_off = ~main_stage.ecc_on;
-  assign mapped.lookup = main_stage.ecc_on & ~refused & (main_stage.write ? lookups_allowed_for_writes : cache_usable);
+  // Look up a read only if the cache was usable at acceptance. Either kind needs ECC and the partition on now.
+  assign mapped.lookup = main_stage.ecc_on & ~refused & (main_stage.write | main_stage.cache_on)
+                       & lookups_allowed_for_writes;
 
   // Hold the issue stage while the partition takes the tag port or the hold is active.
   // Stopping lookups in the hold cycle leaves a gap that empties the sequencer's park register.

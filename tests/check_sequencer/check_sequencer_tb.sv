@@ -3,6 +3,7 @@
 module check_sequencer_tb;
 
   localparam logic [39:6] CHECK_BASE = 34'h2_0000_0000;
+  localparam logic [39:6] MOVED_BASE = 34'h3_0000_0000;
   localparam int RETURN_LATENCY = 12;
 
   logic         clk;
@@ -169,7 +170,6 @@ module check_sequencer_tb;
     .reset                (reset),
     .scan_en              (scan_en),
     .cache_usable         (cache_usable),
-    .check_base           (check_base),
     .request_valid        (request_valid),
     .request_write        (request_write),
     .request_block        (request_block),
@@ -302,9 +302,10 @@ module check_sequencer_tb;
     return data;
   endfunction
 
-  // Memory behind the scheduler
+  // Memory behind the scheduler, check words kept by check-line address and lane
   logic [511:0] memory_data [logic [39:6]];
-  logic [63:0]  memory_check [logic [39:6]];
+  logic [63:0]  memory_check [logic [42:6]];
+  logic [39:6]  bases [$];
 
   function automatic logic [511:0] read_data(logic [39:6] block);
     if (memory_data.exists(block)) begin
@@ -313,21 +314,28 @@ module check_sequencer_tb;
     return initial_data(block);
   endfunction
 
-  function automatic logic [63:0] read_check(logic [39:6] block);
-    if (memory_check.exists(block)) begin
-      return memory_check[block];
-    end
-    return block_check(initial_data(block));
-  endfunction
-
   function automatic logic [39:6] check_line_of(logic [39:6] block);
     return check_base + {3'b000, block[39:9]};
   endfunction
 
+  // Find the block of a check lane within the region of whichever base covers it
   function automatic logic [39:6] block_of_lane(logic [39:6] line, logic [2:0] lane);
     logic [33:0] region;
-    region = line - check_base;
+    region = line - CHECK_BASE;
+    foreach (bases[index]) begin
+      if (34'(line - bases[index]) < 34'h0_8000_0000) begin
+        region = line - bases[index];
+      end
+    end
     return {region[30:0], lane};
+  endfunction
+
+  // Unwritten check words hold the initial data's check bytes
+  function automatic logic [63:0] check_word(logic [39:6] line, logic [2:0] lane);
+    if (memory_check.exists({line, lane})) begin
+      return memory_check[{line, lane}];
+    end
+    return block_check(initial_data(block_of_lane(line, lane)));
   endfunction
 
   // Reference model of the front end's view
@@ -501,11 +509,11 @@ module check_sequencer_tb;
       end else if (command.read) begin
         logic [511:0] line;
         for (int lane = 0; lane < 8; lane++) begin
-          line[64*lane +: 64] = read_check(block_of_lane(command.addr, 3'(lane)));
+          line[64*lane +: 64] = check_word(command.addr, 3'(lane));
         end
         return_queue.push_back('{cycle + RETURN_LATENCY + return_delay + (stress ? $urandom_range(0, 24) : 0), command.tag, line});
       end else if (command.check) begin
-        memory_check[block_of_lane(command.addr, command.lane)] = command.word;
+        memory_check[{command.addr, command.lane}] = command.word;
       end else begin
         if (wd_queue.size() < 2) begin
           break;
@@ -713,7 +721,7 @@ module check_sequencer_tb;
     logic [511:0] line;
     set = block[15:9];
     for (int lane = 0; lane < 8; lane++) begin
-      line[64*lane +: 64] = read_check({block[39:9], 3'(lane)});
+      line[64*lane +: 64] = check_word(check_line_of(block), 3'(lane));
     end
     cache_tag[set][way] = block[39:16];
     cache_valid[set][way] = 1'b1;
@@ -904,6 +912,27 @@ module check_sequencer_tb;
     end
   end
 
+  // Disable ECC, invalidating the cache stand-in as the partition does, optionally move the base, and enable ECC again
+  task automatic cycle_ecc(logic [39:6] base, logic cache_on);
+    ecc_enable = 1'b0;
+    cache_usable = 1'b0;
+    lookups_allowed_for_writes = 1'b0;
+    for (int set = 0; set < 128; set++) begin
+      cache_valid[set][0] = 1'b0;
+      cache_valid[set][1] = 1'b0;
+    end
+    if (fill_busy) begin
+      install_abort = 1'b1;
+    end
+    wait_cycles(6);
+    check_base = base;
+    bases.push_back(base);
+    wait_cycles(6);
+    ecc_enable = 1'b1;
+    cache_usable = cache_on;
+    lookups_allowed_for_writes = 1'b1;
+  endtask
+
   // Wait for the units to finish all traffic
   task automatic settle(int limit = 2000);
     int count;
@@ -1021,6 +1050,7 @@ module check_sequencer_tb;
     detect_correctable = 1'b0;
     detect_bypassed = 1'b0;
     lookup_block = 1'b0;
+    bases.push_back(CHECK_BASE);
     update_ready = 1'b1;
     word_delay_min = 0;
     word_delay_max = 3;
@@ -1291,6 +1321,26 @@ module check_sequencer_tb;
     send(1'b0, {CHECK_BASE + 34'd8, 6'd0});
     send(1'b1, {CHECK_BASE + 34'd9, 6'd0}, {16{$urandom()}});
     settle();
+
+    // A check read held by rule 3 across ECC disable and a base change goes to the line under the base at acceptance
+    $display("check_sequencer unit: check read held across a base change");
+    cache_usable = 1'b0;
+    mark = command_log.size();
+    beats_stalled = 1'b1;
+    send(1'b1, address(31'h0000_0D00, 3'd2), {16{$urandom()}});
+    send(1'b0, address(31'h0000_0D00, 3'd5));
+    wait_cycles(20);
+    cycle_ecc(MOVED_BASE, 1'b0);
+    beats_stalled = 1'b0;
+    settle();
+    if (count_commands(1'b0, 1'b1, CHECK_BASE + 34'h0_0000_0D00, mark) != 1) begin
+      fail("base change: write's check command not at the line under the base at acceptance");
+    end
+    if (count_commands(1'b1, 1'b1, CHECK_BASE + 34'h0_0000_0D00, mark) != 1
+        || count_commands(1'b1, 1'b1, MOVED_BASE + 34'h0_0000_0D00, mark) != 0) begin
+      fail("base change: read's check read not at the line under the base at acceptance");
+    end
+    cycle_ecc(CHECK_BASE, 1'b1);
 
     // Mixed traffic
     $display("check_sequencer unit: mixed traffic");
