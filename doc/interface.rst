@@ -595,11 +595,11 @@ Same check line
 
 Rule 3. A check read of line C is sent only after every older write to a block of C has had its check command
 accepted. A read that misses merges with the outstanding check read of its line, and sends none of its own, only while
-that check read has not returned and no write to C has been accepted since the read that started it (its leader) was
-accepted, including a write accepted while the leader's lookup was still in progress. Otherwise the read sends its own
-check read. The leader records such a write in its ``write_seen`` flag, and a check line whose leader has
-``write_seen`` set is used for the waiting reads but never installed in the cache. A check line is used only by its
-leader and the reads merged with it, never by another leader of the same line.
+that check read has not returned, ``ecc_enable`` has not been cleared since the read that started it (its leader) was
+accepted, and no write to C has been accepted since then, including a write accepted while the leader's lookup was
+still in progress. Otherwise the read sends its own check read. The leader records such a write in its ``write_seen``
+flag, and a check line whose leader has ``write_seen`` set is used for the waiting reads but never installed in the
+cache. A check line is used only by its leader and the reads merged with it, never by another leader of the same line.
 
 Reads of different blocks in one line, and check reads against data reads of unrelated blocks, are sent in any order.
 
@@ -611,10 +611,10 @@ read accepted while it is usable looks up its line. On a hit it sends no check r
 enabled and the partition is on looks up its line whatever ``cache_enable`` says, and on a hit its word is written
 through to the bank once every older read of its block has been decoded (rule 1). Writes never allocate lines.
 
-A check line that returns for a leader is offered to the cache as a fill when the cache is usable, the leader has no
-``write_seen``, no write lookup of the line has been compared but not yet taken by the sequencer, and the fill unit is
-idle in the cycle of the first beat. Otherwise the fill is dropped. The fill unit installs one line at a time in these
-steps:
+A check line that returns for a leader is offered to the cache as a fill when the cache is usable, ``ecc_enable`` has
+not been cleared since the leader was accepted, the leader has no ``write_seen``, no write lookup of the line has been
+compared but not yet taken by the sequencer, and the fill unit is idle in the cycle of the first beat. Otherwise the
+fill is dropped. The fill unit installs one line at a time in these steps:
 
 1. Read the tag row. The fill unit takes the tag port in a cycle without a lookup, or after waiting 8 cycles it takes
    it anyway and ``fe_req_ready`` is 0 for one cycle.

@@ -140,6 +140,11 @@ keeps its word until its data has been decoded, so a miss never depends on the c
 reads. The line is also handed to the partition as a fill when the cache is usable and the fill is installable (see
 `Ordering rules`_), and the fill unit was ready at the first beat. Otherwise the fill is dropped.
 
+While ECC is disabled, every pending entry and every request still in the mapper or the park register is marked
+stale. A stale request does not look up, because the cache is invalidated and can refill under a new base. A stale
+leader takes no merges, and its line goes to the entries waiting on it but is never installed. Its check read and
+check words still follow the mapping of its acceptance.
+
 The return path takes a beat in every cycle, because ``dp_rd`` has no ready. Cycle 0 is the cycle in which a beat is
 on the ``dp_rd`` pins.
 

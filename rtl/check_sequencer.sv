@@ -11,6 +11,7 @@ module check_sequencer
 
   // configuration
   input  logic         cache_usable,
+  input  logic         ecc_enable,
 
   // requests from the mapper, cycle L+2
   input  logic         request_valid,
@@ -21,6 +22,7 @@ module check_sequencer
   input  logic         request_refused,
   input  logic         request_ecc_off,
   input  logic         request_lookup,
+  input  logic         request_stale,
   input  logic         compare_write,
   input  logic [39:6]  compare_block,
   input  logic         lookups_idle,
@@ -140,6 +142,8 @@ module check_sequencer
   logic                     park_load;
   logic                     park_clock;
   logic                     park_valid_next;
+  logic                     park_stale;
+  logic                     source_stale;
   logic [39:6]              query_block;
   logic [39:6]              query_block_next;
   logic                     source_valid;
@@ -254,6 +258,15 @@ module check_sequencer
     park <= incoming;
   end
 
+  // Keep marking the parked request stale while ECC is disabled
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      park_stale <= 1'b0;
+    end else begin
+      park_stale <= (park_load ? request_stale : park_stale) | ~ecc_enable;
+    end
+  end
+
   // Select the next cycle's block for the searches a cycle early, so that the park select stays off the compares.
   // Without the park the mapper's compare stage moves to its result stage unconditionally.
   assign query_block_next = park_valid_next ? (park_load ? request_block : park.block) : compare_block;
@@ -265,6 +278,7 @@ module check_sequencer
   // Dispatch one request per cycle in order, none in the hold cycle
   assign source_valid = park_valid | request_valid;
   assign source = park_valid ? park : incoming;
+  assign source_stale = park_valid ? park_stale : request_stale;
   assign dispatch = source_valid & ~hold;
   assign dispatch_read = dispatch & ~source.write;
   assign dispatch_write = dispatch & source.write;
@@ -350,9 +364,11 @@ module check_sequencer
     .reset               (reset),
     .scan_en             (scan_en),
     .free_entry          (free_entry),
+    .ecc_enable          (ecc_enable),
     .dispatch_line       (query_block[39:9]),
     .allocate            (dispatch_read & uses_pending),
     .allocate_check_line (source.check_line),
+    .allocate_stale      (source_stale),
     .allocate_lane       (source.block[8:6]),
     .allocate_slot       (free_slot),
     .allocate_line_mask  (query_line_mask),

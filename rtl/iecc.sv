@@ -184,6 +184,7 @@ module iecc #(
   logic         request_refused;
   logic         request_ecc_off;
   logic         request_lookup;
+  logic         request_stale;
   logic         compare_write;
   logic [39:6]  compare_block;
   logic         lookups_idle;
@@ -393,6 +394,7 @@ module iecc #(
     .request_refused(request_refused),
     .request_ecc_off(request_ecc_off),
     .request_lookup(request_lookup),
+    .request_stale(request_stale),
     .write_beat_valid(write_beat_valid),
     .write_beat_data(write_beat_data),
     .lookups_idle(lookups_idle)
@@ -406,6 +408,7 @@ module iecc #(
     .reset(core_reset),
     .scan_en(scan_en),
     .cache_usable(cache_usable),
+    .ecc_enable(ecc_enable),
     .request_valid(request_valid),
     .request_write(request_write),
     .request_block(request_block),
@@ -414,6 +417,7 @@ module iecc #(
     .request_refused(request_refused),
     .request_ecc_off(request_ecc_off),
     .request_lookup(request_lookup),
+    .request_stale(request_stale),
     .compare_write(compare_write),
     .compare_block(compare_block),
     .lookups_idle(lookups_idle),

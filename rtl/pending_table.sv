@@ -6,12 +6,14 @@ module pending_table #(
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   scan_en,
+  input  logic                   ecc_enable,
 
   // dispatch of a read miss or a write
   output logic [INDEX_WIDTH-1:0] free_entry,
   input  logic [39:9]            dispatch_line,
   input  logic                   allocate,
   input  logic [39:6]            allocate_check_line,
+  input  logic                   allocate_stale,
   input  logic [2:0]             allocate_lane,
   input  logic [5:0]             allocate_slot,
   input  logic [7:0]             allocate_line_mask,
@@ -80,6 +82,7 @@ module pending_table #(
   logic [ENTRIES-1:0]     returned_first;
   logic [ENTRIES-1:0]     returned_second;
   logic [ENTRIES-1:0]     write_seen;
+  logic [ENTRIES-1:0]     stale;
   logic [ENTRIES-1:0]     load;
   logic [ENTRIES-1:0]     line_equal;
   logic [ENTRIES-1:0]     returning;
@@ -141,7 +144,7 @@ module pending_table #(
     for (int entry = 0; entry < ENTRIES; entry++) begin
       returning[entry] = return_leader == 6'(entry);
       return_open = return_open | (returning[entry] & (return_beat ? awaiting_second[entry] : awaiting_first[entry]));
-      return_seen = return_seen | (returning[entry] & (write_seen[entry] | seen_now[entry]));
+      return_seen = return_seen | (returning[entry] & (write_seen[entry] | seen_now[entry] | stale[entry]));
       return_line = return_line | ({31{returning[entry]}} & line[entry]);
     end
   end
@@ -184,7 +187,8 @@ module pending_table #(
   end
 
   // Merge with a leader whose check read has not returned and that has seen no write to its line
-  assign mergeable = valid & leader & line_equal & ~returned_first & ~returned_second & ~stage_returning & ~write_seen;
+  assign mergeable = valid & leader & line_equal & ~returned_first & ~returned_second & ~stage_returning & ~write_seen
+                   & ~stale;
   assign merge = |mergeable;
 
   always_comb begin
@@ -226,6 +230,17 @@ module pending_table #(
       returned_first <= (returned_first | (stage_returning & {ENTRIES{stage_accepted & ~stage_beat}})) & ~load;
       returned_second <= (returned_second | (stage_returning & {ENTRIES{stage_accepted & stage_beat}})) & ~load;
       write_seen <= (write_seen | seen_now) & ~load;
+    end
+  end
+
+  // Mark every entry stale while ECC is disabled, and keep the mark a request gathered on its way here.
+  // A stale leader's line may have been fetched under an older base or before the cache was invalidated, so it is
+  // never installed and takes no merges.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stale <= '0;
+    end else begin
+      stale <= (stale & ~load) | (load & {ENTRIES{allocate_stale}}) | {ENTRIES{~ecc_enable}};
     end
   end
 

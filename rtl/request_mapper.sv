@@ -58,6 +58,7 @@ module request_mapper
   output logic         request_refused,
   output logic         request_ecc_off,
   output logic         request_lookup,
+  output logic         request_stale,
 
   // registered write beat, to the encoders and the sequencer
   output logic         write_beat_valid,
@@ -107,6 +108,11 @@ module request_mapper
   logic                           skid_clock;
   logic                           skid_valid_next;
   logic                           main_valid_next;
+  logic                           main_stale;
+  logic                           skid_stale;
+  logic                           issue_stale;
+  logic                           compare_stale;
+  logic                           result_stale;
   logic                           refused;
   stage_t                         mapped;
   logic                           issue_valid;
@@ -197,6 +203,25 @@ module request_mapper
     skid_stage <= incoming;
   end
 
+  // Mark each request that sees ECC disabled after its acceptance.
+  // It keeps its mapping but must not look up, because the cache is invalidated and may refill under a new base.
+  // The sequencer also keeps its check line out of the cache.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      main_stale <= 1'b0;
+      skid_stale <= 1'b0;
+      issue_stale <= 1'b0;
+      compare_stale <= 1'b0;
+      result_stale <= 1'b0;
+    end else begin
+      main_stale <= (main_load ? skid_valid & skid_stale : main_stale) | ~ecc_enable;
+      skid_stale <= (skid_valid & ~main_load & skid_stale) | ~ecc_enable;
+      issue_stale <= (main_advance ? main_stale : issue_stale) | ~ecc_enable;
+      compare_stale <= (issue_advance ? issue_stale : compare_stale) | ~ecc_enable;
+      result_stale <= (compare_valid ? compare_stale : result_stale) | ~ecc_enable;
+    end
+  end
+
   // Refuse the check region while ECC is on, with the base at acceptance
   assign refused = main_stage.ecc_on & (main_stage.block >= main_stage.base);
 
@@ -234,8 +259,8 @@ module request_mapper
     issue_stage <= mapped;
   end
 
-  // Present the lookup
-  assign lookup_valid = issue_valid & issue_stage.lookup & ~lookup_block & ~hold;
+  // Present the lookup, unless ECC was disabled since acceptance
+  assign lookup_valid = issue_valid & issue_stage.lookup & ~issue_stale & ~lookup_block & ~hold;
   assign lookup_write = issue_stage.write;
   assign lookup_set = issue_stage.block[15:9];
   assign lookup_tag = issue_stage.block[39:16];
@@ -285,6 +310,7 @@ module request_mapper
   assign request_refused = result_stage.refused;
   assign request_ecc_off = result_stage.ecc_off;
   assign request_lookup = result_stage.lookup;
+  assign request_stale = result_stale;
 
   assign lookups_idle = ~(issue_valid & issue_stage.lookup) & ~(compare_valid & compare_stage.lookup) & ~(result_valid & result_stage.lookup);
 

@@ -45,6 +45,7 @@ module check_sequencer_tb;
   logic         request_refused;
   logic         request_ecc_off;
   logic         request_lookup;
+  logic         request_stale;
   logic         write_beat_valid;
   logic [255:0] write_beat_data;
   logic [31:0]  write_beat_check;
@@ -160,6 +161,7 @@ module check_sequencer_tb;
     .request_refused            (request_refused),
     .request_ecc_off            (request_ecc_off),
     .request_lookup             (request_lookup),
+    .request_stale              (request_stale),
     .write_beat_valid           (write_beat_valid),
     .write_beat_data            (write_beat_data),
     .lookups_idle               (lookups_idle)
@@ -170,6 +172,7 @@ module check_sequencer_tb;
     .reset                (reset),
     .scan_en              (scan_en),
     .cache_usable         (cache_usable),
+    .ecc_enable           (ecc_enable),
     .request_valid        (request_valid),
     .request_write        (request_write),
     .request_block        (request_block),
@@ -178,6 +181,7 @@ module check_sequencer_tb;
     .request_refused      (request_refused),
     .request_ecc_off      (request_ecc_off),
     .request_lookup       (request_lookup),
+    .request_stale        (request_stale),
     .compare_write        (compare_write),
     .compare_block        (compare_block),
     .lookups_idle         (lookups_idle),
@@ -874,7 +878,8 @@ module check_sequencer_tb;
   endtask
 
   // Under stress, raise holds (with the codec's early detection a cycle ahead), tag-port blocks and partition stalls
-  int hold_spacing;
+  int   hold_spacing;
+  logic lookups_held;
 
   always @(posedge clk) begin
     if (reset || !stress) begin
@@ -884,7 +889,7 @@ module check_sequencer_tb;
         detect_correctable <= 1'b0;
         detect_bypassed <= 1'b0;
         hold <= 1'b0;
-        lookup_block <= 1'b0;
+        lookup_block <= lookups_held;
       end
     end else begin
       hold <= detect_valid & detect_correctable & detect_bypassed;
@@ -1050,6 +1055,7 @@ module check_sequencer_tb;
     detect_correctable = 1'b0;
     detect_bypassed = 1'b0;
     lookup_block = 1'b0;
+    lookups_held = 1'b0;
     bases.push_back(CHECK_BASE);
     update_ready = 1'b1;
     word_delay_min = 0;
@@ -1339,6 +1345,80 @@ module check_sequencer_tb;
     if (count_commands(1'b1, 1'b1, CHECK_BASE + 34'h0_0000_0D00, mark) != 1
         || count_commands(1'b1, 1'b1, MOVED_BASE + 34'h0_0000_0D00, mark) != 0) begin
       fail("base change: read's check read not at the line under the base at acceptance");
+    end
+    cycle_ecc(CHECK_BASE, 1'b1);
+
+    // A fill of a read accepted before ECC was disabled is dropped, with the base kept and with it moved
+    $display("check_sequencer unit: fill across ECC disable");
+    for (int moved = 0; moved < 2; moved++) begin
+      logic [30:0] line;
+      line = 31'h0000_0E00 + 31'(moved);
+      mark = command_log.size();
+      fills_before = fills_installed;
+      index = fill_beats_sent;
+      return_delay = 60;
+      send(1'b0, address(line, 3'd1));
+      while (find_command(1'b1, 1'b1, check_line_of({line, 3'd0}), mark) < 0) begin
+        wait_cycles(1);
+      end
+      cycle_ecc(moved ? MOVED_BASE : CHECK_BASE, 1'b1);
+      return_delay = 0;
+      settle();
+      if (fill_beats_sent != index || fills_installed != fills_before) begin
+        fail($sformatf("fill across ECC disable (base moved %0d): fill of the older read sent", moved));
+      end
+      mark = command_log.size();
+      send(1'b0, address(line, 3'd4));
+      settle();
+      if (count_commands(1'b1, 1'b1, check_line_of({line, 3'd0}), mark) != 1) begin
+        fail($sformatf("fill across ECC disable (base moved %0d): younger read did not miss", moved));
+      end
+      cycle_ecc(CHECK_BASE, 1'b1);
+    end
+
+    // Requests held in the mapper across a base change keep their mapping and do not look up.
+    // The line is placed in the cache stand-in under the new base, as an install after the change would.
+    $display("check_sequencer unit: requests held in the mapper across a base change");
+    mark = command_log.size();
+    index = words_pushed;
+    fills_before = fill_beats_sent;
+    lookups_held = 1'b1;
+    send(1'b1, address(31'h0000_0F00, 3'd3), {16{$urandom()}});
+    send(1'b0, address(31'h0000_0F00, 3'd6));
+    wait_cycles(10);
+    cycle_ecc(MOVED_BASE, 1'b1);
+    preload({31'h0000_0F00, 3'd0}, 1'b0);
+    wait_cycles(5);
+    lookups_held = 1'b0;
+    settle();
+    if (count_commands(1'b0, 1'b1, CHECK_BASE + 34'h0_0000_0F00, mark) != 1) begin
+      fail("held in the mapper: write's check command not at the line under the base at acceptance");
+    end
+    if (count_commands(1'b1, 1'b1, CHECK_BASE + 34'h0_0000_0F00, mark) != 1) begin
+      fail("held in the mapper: read did not send its check read to the line under the base at acceptance");
+    end
+    if (words_pushed != index) begin
+      fail("held in the mapper: write looked up a line installed after ECC was disabled");
+    end
+    if (fill_beats_sent != fills_before) begin
+      fail("held in the mapper: fill of the older read sent");
+    end
+
+    // A read accepted under a new base never merges with a leader of the old one
+    $display("check_sequencer unit: no merge across a base change");
+    cycle_ecc(CHECK_BASE, 1'b0);
+    mark = command_log.size();
+    return_delay = 60;
+    send(1'b0, address(31'h0000_1100, 3'd2));
+    while (find_command(1'b1, 1'b1, CHECK_BASE + 34'h0_0000_1100, mark) < 0) begin
+      wait_cycles(1);
+    end
+    cycle_ecc(MOVED_BASE, 1'b0);
+    send(1'b0, address(31'h0000_1100, 3'd7));
+    return_delay = 0;
+    settle();
+    if (count_commands(1'b1, 1'b1, MOVED_BASE + 34'h0_0000_1100, mark) != 1) begin
+      fail("merge across a base change: the younger read sent no check read under its own base");
     end
     cycle_ecc(CHECK_BASE, 1'b1);
 
