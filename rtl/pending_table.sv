@@ -6,11 +6,14 @@ module pending_table #(
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   scan_en,
+  input  logic                   ecc_enable,
 
   // dispatch of a read miss or a write
   output logic [INDEX_WIDTH-1:0] free_entry,
   input  logic [39:9]            dispatch_line,
   input  logic                   allocate,
+  input  logic [39:6]            allocate_check_line,
+  input  logic                   allocate_stale,
   input  logic [2:0]             allocate_lane,
   input  logic [5:0]             allocate_slot,
   input  logic [7:0]             allocate_line_mask,
@@ -42,7 +45,7 @@ module pending_table #(
   // check read requests
   output logic                   check_request,
   output logic [INDEX_WIDTH-1:0] check_entry,
-  output logic [39:9]            check_line,
+  output logic [39:6]            check_line,
   input  logic                   check_grant,
 
   // data read requests
@@ -67,6 +70,7 @@ module pending_table #(
   logic [ENTRIES-1:0]     leader;
   logic [INDEX_WIDTH-1:0] leader_index [ENTRIES];
   logic [39:9]            line [ENTRIES];
+  logic [39:6]            check_address [ENTRIES];
   logic [2:0]             lane [ENTRIES];
   logic [5:0]             slot [ENTRIES];
   logic [63:0]            word [ENTRIES];
@@ -78,6 +82,7 @@ module pending_table #(
   logic [ENTRIES-1:0]     returned_first;
   logic [ENTRIES-1:0]     returned_second;
   logic [ENTRIES-1:0]     write_seen;
+  logic [ENTRIES-1:0]     stale;
   logic [ENTRIES-1:0]     load;
   logic [ENTRIES-1:0]     line_equal;
   logic [ENTRIES-1:0]     returning;
@@ -139,7 +144,7 @@ module pending_table #(
     for (int entry = 0; entry < ENTRIES; entry++) begin
       returning[entry] = return_leader == 6'(entry);
       return_open = return_open | (returning[entry] & (return_beat ? awaiting_second[entry] : awaiting_first[entry]));
-      return_seen = return_seen | (returning[entry] & (write_seen[entry] | seen_now[entry]));
+      return_seen = return_seen | (returning[entry] & (write_seen[entry] | seen_now[entry] | stale[entry]));
       return_line = return_line | ({31{returning[entry]}} & line[entry]);
     end
   end
@@ -182,7 +187,8 @@ module pending_table #(
   end
 
   // Merge with a leader whose check read has not returned and that has seen no write to its line
-  assign mergeable = valid & leader & line_equal & ~returned_first & ~returned_second & ~stage_returning & ~write_seen;
+  assign mergeable = valid & leader & line_equal & ~returned_first & ~returned_second & ~stage_returning & ~write_seen
+                   & ~stale;
   assign merge = |mergeable;
 
   always_comb begin
@@ -227,6 +233,17 @@ module pending_table #(
     end
   end
 
+  // Mark every entry stale while ECC is disabled, and keep the mark a request gathered on its way here.
+  // A stale leader's line may have been fetched under an older base or before the cache was invalidated, so it is
+  // never installed and takes no merges.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stale <= '0;
+    end else begin
+      stale <= (stale & ~load) | (load & {ENTRIES{allocate_stale}}) | {ENTRIES{~ecc_enable}};
+    end
+  end
+
   assign entries_released = {1'b0, |freed_first} + {1'b0, |freed_second};
 
   // Store the request and capture the check word per entry
@@ -236,6 +253,7 @@ module pending_table #(
     logic                   stored_leader;
     logic [INDEX_WIDTH-1:0] stored_leader_index;
     logic [39:9]            stored_line;
+    logic [39:6]            stored_check_address;
     logic [2:0]             stored_lane;
     logic [5:0]             stored_slot;
     logic [63:0]            stored_word;
@@ -251,6 +269,7 @@ module pending_table #(
       stored_leader <= ~merge;
       stored_leader_index <= merge ? merge_index : INDEX_WIDTH'(entry);
       stored_line <= dispatch_line;
+      stored_check_address <= allocate_check_line;
       stored_lane <= allocate_lane;
       stored_slot <= allocate_slot;
     end
@@ -258,6 +277,7 @@ module pending_table #(
     assign leader[entry] = stored_leader;
     assign leader_index[entry] = stored_leader_index;
     assign line[entry] = stored_line;
+    assign check_address[entry] = stored_check_address;
     assign lane[entry] = stored_lane;
     assign slot[entry] = stored_slot;
 
@@ -368,7 +388,7 @@ module pending_table #(
     .index     (data_entry)
   );
 
-  assign check_line = line[check_entry];
+  assign check_line = check_address[check_entry];
   assign data_slot = slot[data_entry];
 
   // Select the pending check half for the return path
