@@ -644,16 +644,17 @@ a raw beat of a read accepted with ECC enabled that is correctable and not insid
 * F's transfer gets RECALL. If F is still offered because ``fe_rsp_ready`` is 0, it stays offered unchanged and gets
   RECALL whenever it is taken.
 * The beats newly offered on ``fe_rsp`` in F's cycles 4 and 5, at most two and of any ID, are inside F's window. Their
-  transfers get RECALL too, whenever they are taken.
+  transfers get RECALL too, whenever they are taken. A beat of a read accepted with ECC disabled is never newly offered
+  in F's cycles 4 and 5.
 * ``fe_req_ready`` is 0 in F's cycle 5 (the hold), and no beat is newly offered in F's cycle 6.
 * F, corrected, and the beats inside its window are then sent again from the reorder buffer with ``fe_rsp_resend`` = 1,
   in their original order and ahead of every other beat.
 
-A beat inside a window starts no window of its own, but ``fe_req_ready`` is still 0 in its cycle 5 when it is raw and
-correctable. If it holds a correctable error, it is resent corrected with CLEAN. If it holds an uncorrectable error,
-it is recalled like the others, resent unchanged in order, and its final status is POISON. A raw beat that is
-uncorrectable and not inside a window gets POISON on its transfer and is not resent. A beat that leaves from the
-reorder buffer rather than the bypass is already corrected and is recalled only when it falls inside a window.
+A beat inside a window starts no window and no hold of its own. If it holds a correctable error, it is resent corrected
+with CLEAN. If it holds an uncorrectable error, it is recalled like the others, resent unchanged in order, and its final
+status is POISON. A raw beat that is uncorrectable and not inside a window gets POISON on its transfer and is not
+resent. A beat that leaves from the reorder buffer rather than the bypass is already corrected and is recalled only when
+it falls inside a window.
 
 Every beat of a read accepted with ECC enabled is decoded once, whatever path it takes, and counted once in the
 registers.
@@ -669,8 +670,8 @@ Backpressure
      - The block holds it when
      - Effect of a stall by the other side
    * - ``fe_req``
-     - no read slot, pending entry or write entry is free, in cycle 5 of a raw beat with a correctable error, for the
-       one-cycle tag-port stall, and during reset
+     - no read slot, pending entry or write entry is free, in the hold, for the one-cycle tag-port stall, and during
+       reset
      - The front end waits, and nothing else is held.
    * - ``fe_wd``
      - no accepted write waits for beats

@@ -268,8 +268,8 @@ be freed and reused inside the window, so the rewind works from a log of loads i
 Detection is registered at the end of cycle 4. Registered copies of it, placed near their loads, form the hold in
 cycle 5. This reaches about 300 flops. In the hold cycle nothing is loaded into the output register, and allocation and
 release of slots and pending entries stop for one cycle. Check-word captures, the return pipeline and writes into the
-reorder macros go on, because ``dp_rd`` has no ready. ``fe_req_ready`` is registered from the codec's cycle-4 output,
-so it is 0 in cycle 5 of every bypassed beat with a correctable error, which covers every hold.
+reorder macros go on, because ``dp_rd`` has no ready. ``fe_req_ready`` is registered from the hold decision in cycle 4,
+so it is 0 in every hold cycle.
 
 The reorder buffer logs the handle of each beat loaded into the output register in the last three cycles. In the hold
 cycle it copies the failing beat and the later loads from the log, then the cancelled staged and fetched drain beats,
