@@ -707,10 +707,11 @@ Backpressure
 Registers
 =========
 
-The registers are 32 bits wide at byte offsets on the AXI4-Lite port. Address bits 1 and 0 are ignored. A write
-changes the bytes whose strobe is set, and a write with no strobe set changes nothing. A write with at least one
-strobe set clears a register marked "any write clears". Reads of unmapped offsets return 0, and writes to them or to
-read-only registers are ignored. Every response is OKAY. The port handles one write and one read at a time.
+The registers are 32 bits wide at byte offsets on the AXI4-Lite port. Address bits 1 and 0 are ignored. A write changes
+the bytes whose strobe is set, and a write with no strobe set changes nothing. A write with at least one strobe set
+clears a register marked "any write clears". Reads of unmapped offsets return 0, and writes to them or to read-only
+registers are ignored. Bits that the table does not list read 0. Every response is OKAY. The port handles one write and
+one read at a time.
 
 .. list-table::
    :header-rows: 1
@@ -763,7 +764,7 @@ read-only registers are ignored. Every response is OKAY. The port handles one wr
      - read-only
    * - 0x020
      - LAST_ERROR_INFO
-     - [0] valid, [1] uncorrectable, [7:4] mask of the failing words of the beat
+     - [0] valid, [1] uncorrectable, [7:4] mask of the words of the beat with a nonzero syndrome
      - 0
      - read, any write clears
    * - 0x024
@@ -784,9 +785,10 @@ leaves LAST_ERROR_ADDR as it is. When an error is recorded in the same cycle as 
 is kept (the counter reads 1).
 
 Configuration and counters live in the ``clk`` domain and only ``rst_n`` clears them. A register write takes effect
-before ``s_axil_bvalid`` rises, and a request accepted on ``fe_req`` after that uses the new value. A request accepted
-while the write is in progress may see either value. A register read returns the value at one ``axi_clk`` edge between
-its address transfer and ``s_axil_rvalid``.
+at the first ``clk`` rising edge after ``s_axil_bvalid`` rises, before its response can be taken, and a request
+accepted on ``fe_req`` after that edge uses the new value. A request accepted while the write is in progress may see
+either value. A register read returns the value sampled at the ``axi_clk`` edge of its address transfer, and a change
+at that same edge may or may not be seen.
 
 Enable changes under traffic
 ============================
