@@ -553,10 +553,11 @@ write sends its data command alone.
 Check-region refusal
 ====================
 
-With ECC enabled, a request whose block address ``addr[39:6]`` is at or above ``check_base[39:6]`` is refused. A
-refused read takes a slot, never reaches the scheduler, and returns two zero beats with status REFUSED, in per-ID order.
-A refused write takes its two ``fe_wd`` beats, sends no command, and gets its response with ``fe_wrsp_error`` = 1, in
-request order. Refused requests have no effect on other requests. With ECC disabled nothing is refused.
+With ECC enabled, a request whose block address ``addr[39:6]`` is at or above ``check_base[39:6]`` is refused. A refused
+read takes a slot, never reaches the scheduler, and returns two zero beats with status REFUSED, in per-ID order. A
+refused write takes its two ``fe_wd`` beats, sends no command, and gets its response with ``fe_wrsp_error`` = 1, in
+request order, which may come before its beats are taken. Refused requests have no effect on other requests. With ECC
+disabled nothing is refused.
 
 Where requests meet
 ===================
@@ -586,9 +587,11 @@ Same block
    * - read, then read
      - Both return the same data. Same IDs complete in order, different IDs in any order.
 
-Requests with ECC disabled take part in rules 1 and 2 like any other. Refused requests take no part, since they send
-no command. Note that a block written with ECC disabled has no valid check bytes, so a read of it with
-ECC enabled reports errors until the block is written again with ECC enabled.
+Requests with ECC disabled take part in rules 1 and 2 like any other. A request with ECC disabled to the check region is
+not ordered against the check reads and check commands of requests accepted with ECC enabled, so send none while such
+requests are outstanding. Refused requests take no part, since they send no command. Note that a block written with ECC
+disabled has no valid check bytes, so a read of it with ECC enabled reports errors until the block is written again with
+ECC enabled.
 
 Same check line
 ---------------
@@ -686,7 +689,8 @@ Backpressure
      - The front end must take every status.
    * - ``fe_wrsp``
      - nothing to send
-     - Write entries stay taken, so ``fe_req_ready`` falls once none is free.
+     - Write entries stay taken, so ``fe_req_ready`` falls once none is free. The write whose response is on offer holds
+       no entry, so up to 9 writes can await a response.
    * - ``sch_rd``
      - no eligible read command
      - Reads wait, and writes behind an older read of their block wait (rule 1). Slots and pending entries fill.
@@ -825,8 +829,9 @@ registers return to their reset values, and the cache is emptied.
 described for ``s_axil_aresetn`` below. A transaction in progress is abandoned, and a register write in it may or may
 not take effect.
 
-``dp_rd`` beats whose tag names no outstanding command are dropped, during the reset and after it. The scheduler and
-data path must be reset together with ``rst_n`` (see `Scheduler and data-path contract`_).
+``dp_rd`` beats that arrive during the reset are dropped, and so are later beats whose tag names a free read slot or a
+pending entry without a check read in flight. The scheduler and data path must be reset together with ``rst_n``
+(see `Scheduler and data-path contract`_).
 
 The synchronized reset releases two edges after ``rst_n`` rises. ``fe_req_ready`` is then 1 within 24 cycles of the
 rise of ``rst_n`` when VDD_SW is on (``pwr_on_good`` = 1 and ``pwr_off_req`` = 0), and within 8 cycles when it is off.
@@ -890,8 +895,8 @@ The block relies on the scheduler and data path for the following.
    The data path never makes the acceptance of a command wait for its beats.
 4. Acceptance on ``sch_rd`` never waits for a transfer on ``sch_wr``, and the other way round.
 5. The scheduler and data path are reset together with ``rst_n`` and discard every command accepted before it. No
-   beat of such a command may appear on ``dp_rd`` after the release. The block drops a beat whose tag names no
-   outstanding command, but a stray beat whose tag has been reused would be taken as an answer.
+   beat of such a command may appear on ``dp_rd`` after the release. A stray beat whose slot or pending entry a new
+   read has taken would be taken as that read's answer.
 
 At most 64 data reads and ``PENDING_ENTRIES`` check reads are outstanding, and no tag is reused before its two beats
 have returned.

@@ -218,8 +218,9 @@ The cache is write-through and never allocates on a write. On a write hit the ne
 bank write queue, where it overwrites the bank word. No line in VDD_SW is ever dirty, so power-down needs no flush.
 With ECC disabled, a write sends its data command alone.
 
-A write entry is freed when its commands and beats have been accepted, its word, after a hit, has been written into
-the bank or dropped, and its response has been taken. Younger reads of its block wait on the entry (rule 2).
+A write entry is freed when its commands have been accepted, its last ``dp_wd`` beat and its response have been loaded
+into their output registers, and its word, after a hit, has been written into the bank or dropped. Younger reads of its
+block wait on the entry (rule 2).
 
 Ordering rules
 ==============
