@@ -817,9 +817,9 @@ Resets
 Reset of ``rst_n`` alone
 ------------------------
 
-The synchronized reset asserts asynchronously as soon as ``rst_n`` falls. From the first ``clk`` rising edge after the
-fall until the release, the block accepts nothing and offers nothing. It takes nothing at that edge, even where the
-values offered before it make a handshake, and after it ``fe_req_ready``, ``fe_wd_ready``, ``fe_rsp_valid``,
+The synchronized reset asserts asynchronously as soon as ``rst_n`` falls. A transfer at the first ``clk`` rising edge
+after the fall may or may not take place, and belongs to the abandoned traffic. After that edge until the release, the
+block accepts nothing and offers nothing: ``fe_req_ready``, ``fe_wd_ready``, ``fe_rsp_valid``,
 ``fe_sts_valid``, ``fe_wrsp_valid``, ``sch_rd_valid``, ``sch_wr_valid`` and ``dp_wd_valid`` are 0 and ``pwr_off_ack``
 is 1. Every request accepted before the reset is abandoned and gets no response. Configuration, counters and last-error
 registers return to their reset values, and the cache is emptied.
@@ -827,7 +827,8 @@ registers return to their reset values, and the cache is emptied.
 ``axi_clk`` stops while ``rst_n`` is in reset, so the AXI4-Lite port neither accepts nor answers anything and
 ``s_axil_phase`` does not change. Once ``axi_clk`` runs again, ``rst_n`` also clears the AXI4-Lite bus state, as
 described for ``s_axil_aresetn`` below. A transaction in progress is abandoned, and a register write in it may or may
-not take effect.
+not take effect. After the release, ``s_axil_phase`` holds 0 through the first two ``axi_clk`` rising edges and toggles
+from the third, and the port takes a transaction from then on.
 
 ``dp_rd`` beats that arrive during the reset are dropped, and so are later beats whose tag names a free read slot or a
 pending entry without a check read in flight. The scheduler and data path must be reset together with ``rst_n``
@@ -841,8 +842,9 @@ Reset of ``s_axil_aresetn`` alone
 ---------------------------------
 
 Only the AXI4-Lite bus state is cleared: handshakes, a pending response and the read data. ``s_axil_phase`` keeps
-toggling, so your master stays in step. From the first ``axi_clk`` rising edge after ``s_axil_aresetn`` falls until
-the release, the port accepts nothing and offers no response. A transaction in progress is abandoned, and a register
+toggling, so your master stays in step. A transfer at the first ``axi_clk`` rising edge after ``s_axil_aresetn``
+falls may or may not take place, and belongs to the abandoned traffic. After that edge until the release, the port
+accepts nothing and offers no response. A transaction in progress is abandoned, and a register
 write whose response had not been given may or may not have taken effect. Configuration, counters and traffic are not
 touched. The port's ready outputs rise within 4 ``axi_clk`` cycles after ``s_axil_aresetn`` rises, and a transaction
 offered from the first cycle after the release is then taken normally.

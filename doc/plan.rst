@@ -321,7 +321,7 @@ Clock domains and resets
 
 The two reset inputs are asserted asynchronously and released through three two-flop synchronizers. Both stages of
 each are asynchronous kit flops, the first cleared and the second preset by the reset input. The synchronized reset
-therefore asserts at once, so every port is quiet from the first clock edge after the input falls, and it releases two
+therefore asserts at once, so every port is quiet after the first clock edge that follows the fall, and it releases two
 edges after the input rises. All other registers use synchronous resets from the synchronized signals, because ASAP7
 scan flops have no asynchronous reset.
 
