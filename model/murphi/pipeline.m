@@ -7,7 +7,7 @@ const
   HISTORY_DEPTH: 2;
   RECALL_READS: 3;
   RECALL_ERRORS: 2;
-  RECALL_STALLS: 2;
+  RECALL_STALLS: 3;
   CACHE_READS: 3;
   CACHE_WRITES: 1;
   CACHE_STALLS: 1;
@@ -148,13 +148,14 @@ type
     status_pipe: array [1..2] of Offer;
     history: array [HistoryIndex] of SentMap;
     loads: array [HistoryIndex] of LoadLog;
+    detected: Stage;
     hold: boolean;
 
     recall_run: boolean;
     reads_left: 0..3;
     writes_left: 0..1;
     errors_left: 0..2;
-    stalls_left: 0..2;
+    stalls_left: 0..3;
     finished: boolean;
   end;
 
@@ -287,6 +288,7 @@ begin
   for h: HistoryIndex do
     now.loads[h].valid := false;
   end;
+  ClearStage(now.detected);
   now.hold := false;
   now.finished := false;
   now.recall_run := cached = 4;
@@ -329,9 +331,10 @@ ruleset request: 0..4; id: ReadId; start: 0..SLOT_COUNT+1; fault: ErrorClass; re
     was: State;
     code: StatusCode;
     entry: Offer;
-    failing: boolean;
     hold: boolean;
     class: ErrorClass;
+    in_output: boolean;
+    in_status: boolean;
     free: boolean;
     loaded: LoadLog;
     found: boolean;
@@ -353,13 +356,10 @@ ruleset request: 0..4; id: ReadId; start: 0..SLOT_COUNT+1; fault: ErrorClass; re
       alias beat: now.slots[entry.slot].beats[entry.beat] do
         assert beat.decoded "status leaves before its beat is decoded";
         class := beat.fault;
-        failing := false;
         if entry.recalled then
           code := CODE_RECALL;
-          failing := !NO_HOLD_INSIDE_WINDOW & entry.raw & class = CORRECTABLE;
         elsif entry.raw & class = CORRECTABLE & (RECALL_STALLED_RAW | !entry.decoded_early) then
           code := CODE_RECALL;
-          failing := true;
         elsif class = UNCORRECTABLE then
           code := CODE_POISON;
         else
@@ -376,31 +376,33 @@ ruleset request: 0..4; id: ReadId; start: 0..SLOT_COUNT+1; fault: ErrorClass; re
           end;
           beat.final := true;
         end;
+      end;
+    end;
 
-        -- Start the hold and recall the beats behind
-        if failing then
-          hold := true;
-          beat.sent := false;
-          if REWIND_BY_LOAD_LOG then
-            for h: HistoryIndex do
-              if h < 2 & was.loads[h].valid then
-                now.slots[was.loads[h].slot].beats[was.loads[h].beat].sent := false;
-              end;
+    -- Hold in cycle 5 of the failing beat and recall the beats behind
+    if was.detected.valid then
+      hold := true;
+      alias beat: now.slots[was.detected.slot].beats[was.detected.beat] do
+        beat.sent := false;
+        if REWIND_BY_LOAD_LOG then
+          for h: HistoryIndex do
+            if h < 2 & was.loads[h].valid then
+              now.slots[was.loads[h].slot].beats[was.loads[h].beat].sent := false;
             end;
-          else
-            for t: SlotIndex do
-              for b: Beat do
-                if now.slots[t].state != SLOT_FREE then
-                  if isundefined(was.history[1][t][b]) then
-                    now.slots[t].beats[b].sent := false;
-                  else
-                    now.slots[t].beats[b].sent := was.history[1][t][b];
-                  end;
+          end;
+        else
+          for t: SlotIndex do
+            for b: Beat do
+              if now.slots[t].state != SLOT_FREE then
+                if isundefined(was.history[1][t][b]) then
+                  now.slots[t].beats[b].sent := false;
+                else
+                  now.slots[t].beats[b].sent := was.history[1][t][b];
                 end;
               end;
             end;
-            beat.sent := false;
           end;
+          beat.sent := false;
         end;
       end;
     end;
@@ -500,6 +502,23 @@ ruleset request: 0..4; id: ReadId; start: 0..SLOT_COUNT+1; fault: ErrorClass; re
           bank_lane := LaneOf(slot.block);
         else
           assert was.pendings[slot.pending].state = PENDING_WORD "miss decodes without its word";
+        end;
+      end;
+    end;
+
+    -- Detect a correctable raw beat in cycle 4, offered or just taken and outside every window
+    ClearStage(now.detected);
+    if was.stages[4].valid then
+      alias failed: was.stages[4] do
+        if was.slots[failed.slot].beats[failed.beat].fault = CORRECTABLE & (!hold | !NO_HOLD_INSIDE_WINDOW) then
+          in_output := was.output.valid & was.output.raw & was.output.slot = failed.slot & was.output.beat = failed.beat
+                       & (!was.output.recalled | !NO_HOLD_INSIDE_WINDOW) & (RECALL_STALLED_RAW | ready);
+          in_status := was.status_pipe[1].valid & was.status_pipe[1].raw
+                       & was.status_pipe[1].slot = failed.slot & was.status_pipe[1].beat = failed.beat
+                       & (!was.status_pipe[1].recalled | !NO_HOLD_INSIDE_WINDOW);
+          if in_output | in_status then
+            now.detected := failed;
+          end;
         end;
       end;
     end;
