@@ -553,10 +553,11 @@ write sends its data command alone.
 Check-region refusal
 ====================
 
-With ECC enabled, a request whose block address ``addr[39:6]`` is at or above ``check_base[39:6]`` is refused. A
-refused read takes a slot, never reaches the scheduler, and returns two zero beats with status REFUSED, in per-ID order.
-A refused write takes its two ``fe_wd`` beats, sends no command, and gets its response with ``fe_wrsp_error`` = 1, in
-request order. Refused requests have no effect on other requests. With ECC disabled nothing is refused.
+With ECC enabled, a request whose block address ``addr[39:6]`` is at or above ``check_base[39:6]`` is refused. A refused
+read takes a slot, never reaches the scheduler, and returns two zero beats with status REFUSED, in per-ID order. A
+refused write takes its two ``fe_wd`` beats, sends no command, and gets its response with ``fe_wrsp_error`` = 1, in
+request order, which may come before its beats are taken. Refused requests have no effect on other requests. With ECC
+disabled nothing is refused.
 
 Where requests meet
 ===================
@@ -586,9 +587,11 @@ Same block
    * - read, then read
      - Both return the same data. Same IDs complete in order, different IDs in any order.
 
-Requests with ECC disabled take part in rules 1 and 2 like any other. Refused requests take no part, since they send
-no command. Note that a block written with ECC disabled has no valid check bytes, so a read of it with
-ECC enabled reports errors until the block is written again with ECC enabled.
+Requests with ECC disabled take part in rules 1 and 2 like any other. A request with ECC disabled to the check region is
+not ordered against the check reads and check commands of requests accepted with ECC enabled, so send none while such
+requests are outstanding. Refused requests take no part, since they send no command. Note that a block written with ECC
+disabled has no valid check bytes, so a read of it with ECC enabled reports errors until the block is written again with
+ECC enabled.
 
 Same check line
 ---------------
@@ -644,16 +647,17 @@ a raw beat of a read accepted with ECC enabled that is correctable and not insid
 * F's transfer gets RECALL. If F is still offered because ``fe_rsp_ready`` is 0, it stays offered unchanged and gets
   RECALL whenever it is taken.
 * The beats newly offered on ``fe_rsp`` in F's cycles 4 and 5, at most two and of any ID, are inside F's window. Their
-  transfers get RECALL too, whenever they are taken.
+  transfers get RECALL too, whenever they are taken. A beat of a read accepted with ECC disabled is never newly offered
+  in F's cycles 4 and 5.
 * ``fe_req_ready`` is 0 in F's cycle 5 (the hold), and no beat is newly offered in F's cycle 6.
 * F, corrected, and the beats inside its window are then sent again from the reorder buffer with ``fe_rsp_resend`` = 1,
   in their original order and ahead of every other beat.
 
-A beat inside a window starts no window of its own, but ``fe_req_ready`` is still 0 in its cycle 5 when it is raw and
-correctable. If it holds a correctable error, it is resent corrected with CLEAN. If it holds an uncorrectable error,
-it is recalled like the others, resent unchanged in order, and its final status is POISON. A raw beat that is
-uncorrectable and not inside a window gets POISON on its transfer and is not resent. A beat that leaves from the
-reorder buffer rather than the bypass is already corrected and is recalled only when it falls inside a window.
+A beat inside a window starts no window and no hold of its own. If it holds a correctable error, it is resent corrected
+with CLEAN. If it holds an uncorrectable error, it is recalled like the others, resent unchanged in order, and its final
+status is POISON. A raw beat that is uncorrectable and not inside a window gets POISON on its transfer and is not
+resent. A beat that leaves from the reorder buffer rather than the bypass is already corrected and is recalled only when
+it falls inside a window.
 
 Every beat of a read accepted with ECC enabled is decoded once, whatever path it takes, and counted once in the
 registers.
@@ -669,8 +673,8 @@ Backpressure
      - The block holds it when
      - Effect of a stall by the other side
    * - ``fe_req``
-     - no read slot, pending entry or write entry is free, in cycle 5 of a raw beat with a correctable error, for the
-       one-cycle tag-port stall, and during reset
+     - no read slot, pending entry or write entry is free, in the hold, for the one-cycle tag-port stall, and during
+       reset
      - The front end waits, and nothing else is held.
    * - ``fe_wd``
      - no accepted write waits for beats
@@ -685,7 +689,8 @@ Backpressure
      - The front end must take every status.
    * - ``fe_wrsp``
      - nothing to send
-     - Write entries stay taken, so ``fe_req_ready`` falls once none is free.
+     - Write entries stay taken, so ``fe_req_ready`` falls once none is free. The write whose response is on offer holds
+       no entry, so up to 9 writes can await a response.
    * - ``sch_rd``
      - no eligible read command
      - Reads wait, and writes behind an older read of their block wait (rule 1). Slots and pending entries fill.
@@ -706,10 +711,11 @@ Backpressure
 Registers
 =========
 
-The registers are 32 bits wide at byte offsets on the AXI4-Lite port. Address bits 1 and 0 are ignored. A write
-changes the bytes whose strobe is set, and a write with no strobe set changes nothing. A write with at least one
-strobe set clears a register marked "any write clears". Reads of unmapped offsets return 0, and writes to them or to
-read-only registers are ignored. Every response is OKAY. The port handles one write and one read at a time.
+The registers are 32 bits wide at byte offsets on the AXI4-Lite port. Address bits 1 and 0 are ignored. A write changes
+the bytes whose strobe is set, and a write with no strobe set changes nothing. A write with at least one strobe set
+clears a register marked "any write clears". Reads of unmapped offsets return 0, and writes to them or to read-only
+registers are ignored. Bits that the table does not list read 0. Every response is OKAY. The port handles one write and
+one read at a time.
 
 .. list-table::
    :header-rows: 1
@@ -762,7 +768,7 @@ read-only registers are ignored. Every response is OKAY. The port handles one wr
      - read-only
    * - 0x020
      - LAST_ERROR_INFO
-     - [0] valid, [1] uncorrectable, [7:4] mask of the failing words of the beat
+     - [0] valid, [1] uncorrectable, [7:4] mask of the words of the beat with a nonzero syndrome
      - 0
      - read, any write clears
    * - 0x024
@@ -783,9 +789,10 @@ leaves LAST_ERROR_ADDR as it is. When an error is recorded in the same cycle as 
 is kept (the counter reads 1).
 
 Configuration and counters live in the ``clk`` domain and only ``rst_n`` clears them. A register write takes effect
-before ``s_axil_bvalid`` rises, and a request accepted on ``fe_req`` after that uses the new value. A request accepted
-while the write is in progress may see either value. A register read returns the value at one ``axi_clk`` edge between
-its address transfer and ``s_axil_rvalid``.
+at the first ``clk`` rising edge after ``s_axil_bvalid`` rises, before its response can be taken, and a request
+accepted on ``fe_req`` after that edge uses the new value. A request accepted while the write is in progress may see
+either value. A register read returns the value sampled at the ``axi_clk`` edge of its address transfer, and a change
+at that same edge may or may not be seen.
 
 Enable changes under traffic
 ============================
@@ -810,9 +817,9 @@ Resets
 Reset of ``rst_n`` alone
 ------------------------
 
-The synchronized reset asserts asynchronously as soon as ``rst_n`` falls. From the first ``clk`` rising edge after the
-fall until the release, the block accepts nothing and offers nothing. It takes nothing at that edge, even where the
-values offered before it make a handshake, and after it ``fe_req_ready``, ``fe_wd_ready``, ``fe_rsp_valid``,
+The synchronized reset asserts asynchronously as soon as ``rst_n`` falls. A transfer at the first ``clk`` rising edge
+after the fall may or may not take place, and belongs to the abandoned traffic. After that edge until the release, the
+block accepts nothing and offers nothing: ``fe_req_ready``, ``fe_wd_ready``, ``fe_rsp_valid``,
 ``fe_sts_valid``, ``fe_wrsp_valid``, ``sch_rd_valid``, ``sch_wr_valid`` and ``dp_wd_valid`` are 0 and ``pwr_off_ack``
 is 1. Every request accepted before the reset is abandoned and gets no response. Configuration, counters and last-error
 registers return to their reset values, and the cache is emptied.
@@ -820,10 +827,12 @@ registers return to their reset values, and the cache is emptied.
 ``axi_clk`` stops while ``rst_n`` is in reset, so the AXI4-Lite port neither accepts nor answers anything and
 ``s_axil_phase`` does not change. Once ``axi_clk`` runs again, ``rst_n`` also clears the AXI4-Lite bus state, as
 described for ``s_axil_aresetn`` below. A transaction in progress is abandoned, and a register write in it may or may
-not take effect.
+not take effect. After the release, ``s_axil_phase`` holds 0 through the first two ``axi_clk`` rising edges and toggles
+from the third, and the port takes a transaction from then on.
 
-``dp_rd`` beats whose tag names no outstanding command are dropped, during the reset and after it. The scheduler and
-data path must be reset together with ``rst_n`` (see `Scheduler and data-path contract`_).
+``dp_rd`` beats that arrive during the reset are dropped, and so are later beats whose tag names a free read slot or a
+pending entry without a check read in flight. The scheduler and data path must be reset together with ``rst_n``
+(see `Scheduler and data-path contract`_).
 
 The synchronized reset releases two edges after ``rst_n`` rises. ``fe_req_ready`` is then 1 within 24 cycles of the
 rise of ``rst_n`` when VDD_SW is on (``pwr_on_good`` = 1 and ``pwr_off_req`` = 0), and within 8 cycles when it is off.
@@ -833,8 +842,9 @@ Reset of ``s_axil_aresetn`` alone
 ---------------------------------
 
 Only the AXI4-Lite bus state is cleared: handshakes, a pending response and the read data. ``s_axil_phase`` keeps
-toggling, so your master stays in step. From the first ``axi_clk`` rising edge after ``s_axil_aresetn`` falls until
-the release, the port accepts nothing and offers no response. A transaction in progress is abandoned, and a register
+toggling, so your master stays in step. A transfer at the first ``axi_clk`` rising edge after ``s_axil_aresetn``
+falls may or may not take place, and belongs to the abandoned traffic. After that edge until the release, the port
+accepts nothing and offers no response. A transaction in progress is abandoned, and a register
 write whose response had not been given may or may not have taken effect. Configuration, counters and traffic are not
 touched. The port's ready outputs rise within 4 ``axi_clk`` cycles after ``s_axil_aresetn`` rises, and a transaction
 offered from the first cycle after the release is then taken normally.
@@ -887,8 +897,8 @@ The block relies on the scheduler and data path for the following.
    The data path never makes the acceptance of a command wait for its beats.
 4. Acceptance on ``sch_rd`` never waits for a transfer on ``sch_wr``, and the other way round.
 5. The scheduler and data path are reset together with ``rst_n`` and discard every command accepted before it. No
-   beat of such a command may appear on ``dp_rd`` after the release. The block drops a beat whose tag names no
-   outstanding command, but a stray beat whose tag has been reused would be taken as an answer.
+   beat of such a command may appear on ``dp_rd`` after the release. A stray beat whose slot or pending entry a new
+   read has taken would be taken as that read's answer.
 
 At most 64 data reads and ``PENDING_ENTRIES`` check reads are outstanding, and no tag is reused before its two beats
 have returned.

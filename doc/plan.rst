@@ -226,8 +226,9 @@ The cache is write-through and never allocates on a write. On a write hit the ne
 bank write queue, where it overwrites the bank word. No line in VDD_SW is ever dirty, so power-down needs no flush.
 With ECC disabled, a write sends its data command alone.
 
-A write entry is freed when its commands and beats have been accepted, its word, after a hit, has been written into
-the bank or dropped, and its response has been taken. Younger reads of its block wait on the entry (rule 2).
+A write entry is freed when its commands have been accepted, its last ``dp_wd`` beat and its response have been loaded
+into their output registers, and its word, after a hit, has been written into the bank or dropped. Younger reads of its
+block wait on the entry (rule 2).
 
 Ordering rules
 ==============
@@ -278,8 +279,8 @@ be freed and reused inside the window, so the rewind works from a log of loads i
 Detection is registered at the end of cycle 4. Registered copies of it, placed near their loads, form the hold in
 cycle 5. This reaches about 300 flops. In the hold cycle nothing is loaded into the output register, and allocation and
 release of slots and pending entries stop for one cycle. Check-word captures, the return pipeline and writes into the
-reorder macros go on, because ``dp_rd`` has no ready. ``fe_req_ready`` is registered from the codec's cycle-4 output,
-so it is 0 in cycle 5 of every bypassed beat with a correctable error, which covers every hold.
+reorder macros go on, because ``dp_rd`` has no ready. ``fe_req_ready`` is registered from the hold decision in cycle 4,
+so it is 0 in every hold cycle.
 
 The reorder buffer logs the handle of each beat loaded into the output register in the last three cycles. In the hold
 cycle it copies the failing beat and the later loads from the log, then the cancelled staged and fetched drain beats,
@@ -330,7 +331,7 @@ Clock domains and resets
 
 The two reset inputs are asserted asynchronously and released through three two-flop synchronizers. Both stages of
 each are asynchronous kit flops, the first cleared and the second preset by the reset input. The synchronized reset
-therefore asserts at once, so every port is quiet from the first clock edge after the input falls, and it releases two
+therefore asserts at once, so every port is quiet after the first clock edge that follows the fall, and it releases two
 edges after the input rises. All other registers use synchronous resets from the synchronized signals, because ASAP7
 scan flops have no asynchronous reset.
 
