@@ -84,10 +84,7 @@
       "+test=backpressure",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=overtaking",
-      "+test=rebase",
-      "+test=reenable"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

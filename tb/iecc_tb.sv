@@ -2007,6 +2007,15 @@ module iecc_tb;
     step(40);
   endtask
 
+  // Reset the block between parts of one run, so each part starts as a fresh run does
+  task automatic reset_between_parts(string what);
+    wait_idle();
+    clear_knobs();
+    phase(what);
+    start_reset();
+    program_base(CHECK_BASE);
+  endtask
+
   // Flip stored bits of an idle block: data bits 0..511, or check bits of its lane with in_check
   function automatic void inject(bit [33:0] block, int first, int second, bit in_check);
     bit [63:0] word;
@@ -3090,6 +3099,118 @@ module iecc_tb;
       fail("bench timing: the held read completed before the read behind the write was sent");
   endtask
 
+  // Reads past a held read
+  localparam bit [39:0] OVERTAKE_X = 40'h00_1212_1840;
+  localparam bit [39:0] OVERTAKE_Y = 40'h00_4040_5040;
+
+  // Wait for a read's data read; the delay counts from its acceptance, or is -1 after limit cycles
+  task automatic data_read_delay(int seq, int limit, output int delay);
+    while (!records[seq].accepted)
+      step();
+    while (records[seq].command_cycle == 0 && cycle - records[seq].accept_cycle < limit)
+      step();
+    delay = (records[seq].command_cycle == 0) ? -1 : records[seq].command_cycle - records[seq].accept_cycle;
+  endtask
+
+  // Time a read of Y's line alone
+  task automatic lone_read_delay(output int delay);
+    int seq;
+    seq = read_request(OVERTAKE_Y, 8'd4);
+    data_read_delay(seq, 400, delay);
+    wait_idle();
+    $display("[%0d]   a read of 0x%0h alone sends its data read %0d cycles after its acceptance", cycle, OVERTAKE_Y,
+             delay);
+  endtask
+
+  // Reads of X held by rule 2, each followed by a read of Y's line, which only reads of X may hold up. The write to X
+  // waits for its withheld fe_wd beats, or, with late_return, its bank word waits for the decode of an older read of X
+  // whose DRAM return is late. One pair keeps the spacing of the reported case, more pairs come back to back.
+  task automatic held_read_case(string what, bit late_return, int pairs, int alone);
+    int first_seq;
+    int write_seq;
+    int held_seqs [$];
+    int other_seqs [$];
+    bit [39:0] other;
+    int delay;
+    int worst;
+    phase(what);
+    if (late_return) begin
+      latency_min = 400;
+      latency_max = 400;
+      first_seq = read_request(OVERTAKE_X, 8'd1);
+      while (records[first_seq].command_cycle == 0)
+        step();
+      latency_min = 20;
+      latency_max = 20;
+      write_seq = write_request(OVERTAKE_X, 8'd2);
+      while (!records[write_seq].accepted)
+        step();
+      step();
+    end
+    else begin
+      write_data_gap_percent = 100;
+      write_seq = write_request(OVERTAKE_X, 8'd2);
+      while (!records[write_seq].accepted)
+        step();
+      step(8);
+    end
+    /*verilator unroll_disable*/
+    for (int index = 0; index < pairs; index++) begin
+      other = OVERTAKE_Y;
+      other[8:6] = OVERTAKE_Y[8:6] + 3'(index);
+      held_seqs.push_back(read_request(OVERTAKE_X, 8'd3));
+      if (pairs == 1)
+        step();
+      other_seqs.push_back(read_request(other, 8'(4 + index)));
+    end
+
+    // Time every read of Y's line
+    worst = 0;
+    foreach (other_seqs[index]) begin
+      data_read_delay(other_seqs[index], 400, delay);
+      if (delay < 0) begin
+        fail($sformatf("the read of 0x%0h sent no data read within 400 cycles of its acceptance",
+                       records[other_seqs[index]].addr));
+        break;
+      end
+      if (delay > worst)
+        worst = delay;
+    end
+    if (delay >= 0) begin
+      $display("[%0d]   reads of the line of 0x%0h (%0d) send their data reads at most %0d cycles after acceptance",
+               cycle, OVERTAKE_Y, pairs, worst);
+      if (worst > alone + 4)
+        fail($sformatf("a read of the line of 0x%0h sent its data read %0d cycles after its acceptance, %0d alone",
+                       OVERTAKE_Y, worst, alone));
+    end
+    foreach (held_seqs[index])
+      if (records[held_seqs[index]].command_cycle != 0 && !late_return)
+        fail($sformatf("bench timing: the read of 0x%0h left while the write's beats were withheld", OVERTAKE_X));
+    if (late_return && records[first_seq].done)
+      fail("bench timing: the late read returned before the reads of the other line were sent");
+    write_data_gap_percent = 0;
+    wait_idle();
+  endtask
+
+  task automatic reads_past_held_reads();
+    bit [39:0] lines [$];
+    int alone;
+    configure(1'b1, 1'b1);
+    phase("install the check lines of both blocks");
+    lines = '{OVERTAKE_X, OVERTAKE_Y};
+    warm_lines(lines);
+    lone_read_delay(alone);
+    held_read_case("hit of another line behind a read held by a write whose beats are withheld", 1'b0, 1, alone);
+    held_read_case("hit of another line behind a read held by a write hit waiting for a late return", 1'b1, 1, alone);
+    held_read_case("hits of another line between reads held by a write whose beats are withheld", 1'b0, 6, alone);
+    held_read_case("hits of another line between reads held behind a late return", 1'b1, 6, alone);
+    configure(1'b0, 1'b0);
+    phase("time a read with ECC disabled");
+    lone_read_delay(alone);
+    held_read_case("read of another line behind a held read, ECC disabled", 1'b0, 1, alone);
+    held_read_case("reads of another line between held reads, ECC disabled", 1'b0, 6, alone);
+  endtask
+
   task automatic test_hazards();
     bit [39:0] addr;
     bit [39:0] other;
@@ -3321,6 +3442,10 @@ module iecc_tb;
     wait_idle();
     $display("FIGURE read_then_write_beats_per_cycle %0.3f", rate);
     write_hit_with_idle_tags();
+
+    // Reads of other blocks past a read held by rule 2
+    reset_between_parts("rst_n before the reads past held reads");
+    reads_past_held_reads();
   endtask
 
   // ------------------------------------------------------------------
@@ -3621,6 +3746,134 @@ module iecc_tb;
   // ------------------------------------------------------------------
   // +test=registers
 
+  // CHECK_BASE changes under traffic
+  localparam bit [39:0] REBASE_FIRST = 40'hC0_0000_0000;
+  localparam bit [39:0] REBASE_SECOND = 40'h90_0000_0000;
+
+  function automatic int check_reads_at(bit [39:0] addr, bit [39:0] base);
+    bit [33:0] line;
+    line = line_of(addr[39:6], base);
+    return check_reads_by_line.exists(line) ? check_reads_by_line[line] : 0;
+  endfunction
+
+  // Give a block an uncorrectable check word in one region, so a decode against that region shows
+  function automatic void seed_bad_word(bit [39:0] addr, bit [39:0] base);
+    seed_lane(addr[39:6], base, block_check(memory_data(addr[39:6])) ^ 64'h3);
+  endfunction
+
+  task automatic wait_check_read(bit [39:0] addr, bit [39:0] base, int earlier);
+    int start;
+    start = cycle;
+    while (check_reads_at(addr, base) == earlier) begin
+      if (cycle - start > 400) begin
+        fail($sformatf("the read of 0x%0h sent no check read", addr));
+        stop_with_failure();
+      end
+      step();
+    end
+  endtask
+
+  task automatic base_change_under_traffic();
+    bit [39:0] write_addr;
+    bit [39:0] read_addr;
+    bit [39:0] leader_addr;
+    bit [39:0] merged_addr;
+    int read_seq;
+    int merged_seq;
+    int first_reads;
+    int second_reads;
+    configure(1'b0, 1'b0);
+    program_base(REBASE_FIRST);
+    configure(1'b1, 1'b0);
+
+    // A read held by rule 3 behind a write whose beats are withheld, across CTRL=0, a new base and CTRL=1
+    phase("check read held by rule 3 across a CHECK_BASE change");
+    write_addr = 40'h00_1100_0080;
+    read_addr = 40'h00_1100_0140;
+    first_reads = check_reads_at(read_addr, REBASE_FIRST);
+    second_reads = check_reads_at(read_addr, REBASE_SECOND);
+    write_data_gap_percent = 100;
+    void'(write_request(write_addr, 8'd1));
+    read_seq = read_request(read_addr, 8'd2);
+    while (!records[read_seq].accepted)
+      step();
+    step(10);
+    configure_live(1'b0, 1'b0);
+    program_base_live(REBASE_SECOND);
+    seed_bad_word(read_addr, REBASE_SECOND);
+    configure_live(1'b1, 1'b0);
+    $display("[%0d]   CHECK_BASE now 0x%0h, ecc_enable 1; the write's beats follow", cycle, REBASE_SECOND);
+    write_data_gap_percent = 0;
+    wait_idle();
+    if (check_reads_at(read_addr, REBASE_FIRST) != first_reads + 1 ||
+        check_reads_at(read_addr, REBASE_SECOND) != second_reads)
+      fail($sformatf("the read of 0x%0h sent %0d check reads of 0x%0h and %0d of 0x%0h, expected one of the first",
+                     read_addr, check_reads_at(read_addr, REBASE_FIRST) - first_reads,
+                     {line_of(read_addr[39:6], REBASE_FIRST), 6'd0},
+                     check_reads_at(read_addr, REBASE_SECOND) - second_reads,
+                     {line_of(read_addr[39:6], REBASE_SECOND), 6'd0}));
+
+    // A miss accepted under the new base must not merge into a check read sent under the old one
+    phase("miss merging across a CHECK_BASE change");
+    leader_addr = 40'h00_2200_0040;
+    merged_addr = 40'h00_2200_0180;
+    first_reads = check_reads_at(merged_addr, REBASE_FIRST);
+    second_reads = check_reads_at(leader_addr, REBASE_SECOND);
+    return_hold = 1'b1;
+    void'(read_request(leader_addr, 8'd3));
+    wait_check_read(leader_addr, REBASE_SECOND, second_reads);
+    configure_live(1'b0, 1'b0);
+    program_base_live(REBASE_FIRST);
+    seed_bad_word(merged_addr, REBASE_FIRST);
+    configure_live(1'b1, 1'b0);
+    merged_seq = read_request(merged_addr, 8'd4);
+    while (!records[merged_seq].accepted)
+      step();
+    step(30);
+    $display("[%0d]   read of 0x%0h accepted under CHECK_BASE 0x%0h with the check read of 0x%0h outstanding",
+             cycle, merged_addr, REBASE_FIRST, leader_addr);
+    return_hold = 1'b0;
+    wait_idle();
+    if (check_reads_at(merged_addr, REBASE_FIRST) != first_reads + 1)
+      fail($sformatf("the read of 0x%0h sent no check read of 0x%0h and merged into the one of 0x%0h", merged_addr,
+                     {line_of(merged_addr[39:6], REBASE_FIRST), 6'd0}, {line_of(leader_addr[39:6], REBASE_SECOND),
+                     6'd0}));
+  endtask
+
+  // Fills across a re-enable
+  localparam bit [39:0] REENABLE_BASE = 40'h90_0000_0000;
+
+  // A miss whose check line returns after CTRL=2 and CTRL=3, with CHECK_BASE moved between them when move is set.
+  // The fill must be dropped, so a read of another block of the line misses.
+  task automatic late_fill_case(bit [39:0] leader_addr, bit [39:0] probe_addr, bit move);
+    int earlier;
+    phase(move ? "fill returning after CTRL=2, a CHECK_BASE change and CTRL=3" :
+                 "fill returning after CTRL=2 and CTRL=3");
+    earlier = check_reads_of(leader_addr);
+    return_hold = 1'b1;
+    void'(read_request(leader_addr, 8'd1));
+    wait_check_read(leader_addr, config_base, earlier);
+    configure_live(1'b0, 1'b1);
+    if (move) begin
+      program_base_live(REENABLE_BASE);
+      seed_bad_word(probe_addr, REENABLE_BASE);
+    end
+    configure_live(1'b1, 1'b1);
+    step(10);
+    $display("[%0d]   CTRL = 3, the check line of 0x%0h returns now", cycle, leader_addr);
+    return_hold = 1'b0;
+    wait_idle();
+    step(30);
+    probe(probe_addr, 1'b0, move ? "another block of the line, after the fill from the old region" :
+                                   "another block of the line, after its late fill");
+  endtask
+
+  task automatic late_fills_across_reenable();
+    configure(1'b1, 1'b1);
+    late_fill_case(line_address(24'h003B01, 7'd5, 3'd1), line_address(24'h003B01, 7'd5, 3'd6), 1'b0);
+    late_fill_case(line_address(24'h003B02, 7'd6, 3'd2), line_address(24'h003B02, 7'd6, 3'd0), 1'b1);
+  endtask
+
   task automatic test_registers();
     int seq;
     int earlier;
@@ -3771,6 +4024,12 @@ module iecc_tb;
     configure(1'b0, 1'b0);
     replacement_all_sets();
     configure(1'b0, 1'b0);
+
+    // Configuration changes under traffic, each from reset
+    reset_between_parts("rst_n before CHECK_BASE changes under traffic");
+    base_change_under_traffic();
+    reset_between_parts("rst_n before late fills across a re-enable");
+    late_fills_across_reenable();
   endtask
 
   // ------------------------------------------------------------------
@@ -3881,252 +4140,6 @@ module iecc_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // +test=overtaking
-
-  localparam bit [39:0] OVERTAKE_X = 40'h00_1212_1840;
-  localparam bit [39:0] OVERTAKE_Y = 40'h00_4040_5040;
-
-  // Wait for a read's data read; the delay counts from its acceptance, or is -1 after limit cycles
-  task automatic data_read_delay(int seq, int limit, output int delay);
-    while (!records[seq].accepted)
-      step();
-    while (records[seq].command_cycle == 0 && cycle - records[seq].accept_cycle < limit)
-      step();
-    delay = (records[seq].command_cycle == 0) ? -1 : records[seq].command_cycle - records[seq].accept_cycle;
-  endtask
-
-  // Time a read of Y's line alone
-  task automatic lone_read_delay(output int delay);
-    int seq;
-    seq = read_request(OVERTAKE_Y, 8'd4);
-    data_read_delay(seq, 400, delay);
-    wait_idle();
-    $display("[%0d]   a read of 0x%0h alone sends its data read %0d cycles after its acceptance", cycle, OVERTAKE_Y,
-             delay);
-  endtask
-
-  // Reads of X held by rule 2, each followed by a read of Y's line, which only reads of X may hold up. The write to X
-  // waits for its withheld fe_wd beats, or, with late_return, its bank word waits for the decode of an older read of X
-  // whose DRAM return is late. One pair keeps the spacing of the reported case, more pairs come back to back.
-  task automatic held_read_case(string what, bit late_return, int pairs, int alone);
-    int first_seq;
-    int write_seq;
-    int held_seqs [$];
-    int other_seqs [$];
-    bit [39:0] other;
-    int delay;
-    int worst;
-    phase(what);
-    if (late_return) begin
-      latency_min = 400;
-      latency_max = 400;
-      first_seq = read_request(OVERTAKE_X, 8'd1);
-      while (records[first_seq].command_cycle == 0)
-        step();
-      latency_min = 20;
-      latency_max = 20;
-      write_seq = write_request(OVERTAKE_X, 8'd2);
-      while (!records[write_seq].accepted)
-        step();
-      step();
-    end
-    else begin
-      write_data_gap_percent = 100;
-      write_seq = write_request(OVERTAKE_X, 8'd2);
-      while (!records[write_seq].accepted)
-        step();
-      step(8);
-    end
-    /*verilator unroll_disable*/
-    for (int index = 0; index < pairs; index++) begin
-      other = OVERTAKE_Y;
-      other[8:6] = OVERTAKE_Y[8:6] + 3'(index);
-      held_seqs.push_back(read_request(OVERTAKE_X, 8'd3));
-      if (pairs == 1)
-        step();
-      other_seqs.push_back(read_request(other, 8'(4 + index)));
-    end
-
-    // Time every read of Y's line
-    worst = 0;
-    foreach (other_seqs[index]) begin
-      data_read_delay(other_seqs[index], 400, delay);
-      if (delay < 0) begin
-        fail($sformatf("the read of 0x%0h sent no data read within 400 cycles of its acceptance",
-                       records[other_seqs[index]].addr));
-        break;
-      end
-      if (delay > worst)
-        worst = delay;
-    end
-    if (delay >= 0) begin
-      $display("[%0d]   reads of the line of 0x%0h (%0d) send their data reads at most %0d cycles after acceptance",
-               cycle, OVERTAKE_Y, pairs, worst);
-      if (worst > alone + 4)
-        fail($sformatf("a read of the line of 0x%0h sent its data read %0d cycles after its acceptance, %0d alone",
-                       OVERTAKE_Y, worst, alone));
-    end
-    foreach (held_seqs[index])
-      if (records[held_seqs[index]].command_cycle != 0 && !late_return)
-        fail($sformatf("bench timing: the read of 0x%0h left while the write's beats were withheld", OVERTAKE_X));
-    if (late_return && records[first_seq].done)
-      fail("bench timing: the late read returned before the reads of the other line were sent");
-    write_data_gap_percent = 0;
-    wait_idle();
-  endtask
-
-  task automatic test_overtaking();
-    bit [39:0] lines [$];
-    int alone;
-    configure(1'b1, 1'b1);
-    phase("install the check lines of both blocks");
-    lines = '{OVERTAKE_X, OVERTAKE_Y};
-    warm_lines(lines);
-    lone_read_delay(alone);
-    held_read_case("hit of another line behind a read held by a write whose beats are withheld", 1'b0, 1, alone);
-    held_read_case("hit of another line behind a read held by a write hit waiting for a late return", 1'b1, 1, alone);
-    held_read_case("hits of another line between reads held by a write whose beats are withheld", 1'b0, 6, alone);
-    held_read_case("hits of another line between reads held behind a late return", 1'b1, 6, alone);
-    configure(1'b0, 1'b0);
-    phase("time a read with ECC disabled");
-    lone_read_delay(alone);
-    held_read_case("read of another line behind a held read, ECC disabled", 1'b0, 1, alone);
-    held_read_case("reads of another line between held reads, ECC disabled", 1'b0, 6, alone);
-  endtask
-
-  // ------------------------------------------------------------------
-  // +test=rebase
-
-  localparam bit [39:0] REBASE_FIRST = 40'hC0_0000_0000;
-  localparam bit [39:0] REBASE_SECOND = 40'h90_0000_0000;
-
-  function automatic int check_reads_at(bit [39:0] addr, bit [39:0] base);
-    bit [33:0] line;
-    line = line_of(addr[39:6], base);
-    return check_reads_by_line.exists(line) ? check_reads_by_line[line] : 0;
-  endfunction
-
-  // Give a block an uncorrectable check word in one region, so a decode against that region shows
-  function automatic void seed_bad_word(bit [39:0] addr, bit [39:0] base);
-    seed_lane(addr[39:6], base, block_check(memory_data(addr[39:6])) ^ 64'h3);
-  endfunction
-
-  task automatic wait_check_read(bit [39:0] addr, bit [39:0] base, int earlier);
-    int start;
-    start = cycle;
-    while (check_reads_at(addr, base) == earlier) begin
-      if (cycle - start > 400) begin
-        fail($sformatf("the read of 0x%0h sent no check read", addr));
-        stop_with_failure();
-      end
-      step();
-    end
-  endtask
-
-  task automatic test_rebase();
-    bit [39:0] write_addr;
-    bit [39:0] read_addr;
-    bit [39:0] leader_addr;
-    bit [39:0] merged_addr;
-    int read_seq;
-    int merged_seq;
-    int first_reads;
-    int second_reads;
-    configure(1'b0, 1'b0);
-    program_base(REBASE_FIRST);
-    configure(1'b1, 1'b0);
-
-    // A read held by rule 3 behind a write whose beats are withheld, across CTRL=0, a new base and CTRL=1
-    phase("check read held by rule 3 across a CHECK_BASE change");
-    write_addr = 40'h00_1100_0080;
-    read_addr = 40'h00_1100_0140;
-    first_reads = check_reads_at(read_addr, REBASE_FIRST);
-    second_reads = check_reads_at(read_addr, REBASE_SECOND);
-    write_data_gap_percent = 100;
-    void'(write_request(write_addr, 8'd1));
-    read_seq = read_request(read_addr, 8'd2);
-    while (!records[read_seq].accepted)
-      step();
-    step(10);
-    configure_live(1'b0, 1'b0);
-    program_base_live(REBASE_SECOND);
-    seed_bad_word(read_addr, REBASE_SECOND);
-    configure_live(1'b1, 1'b0);
-    $display("[%0d]   CHECK_BASE now 0x%0h, ecc_enable 1; the write's beats follow", cycle, REBASE_SECOND);
-    write_data_gap_percent = 0;
-    wait_idle();
-    if (check_reads_at(read_addr, REBASE_FIRST) != first_reads + 1 ||
-        check_reads_at(read_addr, REBASE_SECOND) != second_reads)
-      fail($sformatf("the read of 0x%0h sent %0d check reads of 0x%0h and %0d of 0x%0h, expected one of the first",
-                     read_addr, check_reads_at(read_addr, REBASE_FIRST) - first_reads,
-                     {line_of(read_addr[39:6], REBASE_FIRST), 6'd0},
-                     check_reads_at(read_addr, REBASE_SECOND) - second_reads,
-                     {line_of(read_addr[39:6], REBASE_SECOND), 6'd0}));
-
-    // A miss accepted under the new base must not merge into a check read sent under the old one
-    phase("miss merging across a CHECK_BASE change");
-    leader_addr = 40'h00_2200_0040;
-    merged_addr = 40'h00_2200_0180;
-    first_reads = check_reads_at(merged_addr, REBASE_FIRST);
-    second_reads = check_reads_at(leader_addr, REBASE_SECOND);
-    return_hold = 1'b1;
-    void'(read_request(leader_addr, 8'd3));
-    wait_check_read(leader_addr, REBASE_SECOND, second_reads);
-    configure_live(1'b0, 1'b0);
-    program_base_live(REBASE_FIRST);
-    seed_bad_word(merged_addr, REBASE_FIRST);
-    configure_live(1'b1, 1'b0);
-    merged_seq = read_request(merged_addr, 8'd4);
-    while (!records[merged_seq].accepted)
-      step();
-    step(30);
-    $display("[%0d]   read of 0x%0h accepted under CHECK_BASE 0x%0h with the check read of 0x%0h outstanding",
-             cycle, merged_addr, REBASE_FIRST, leader_addr);
-    return_hold = 1'b0;
-    wait_idle();
-    if (check_reads_at(merged_addr, REBASE_FIRST) != first_reads + 1)
-      fail($sformatf("the read of 0x%0h sent no check read of 0x%0h and merged into the one of 0x%0h", merged_addr,
-                     {line_of(merged_addr[39:6], REBASE_FIRST), 6'd0}, {line_of(leader_addr[39:6], REBASE_SECOND),
-                     6'd0}));
-  endtask
-
-  // ------------------------------------------------------------------
-  // +test=reenable
-
-  localparam bit [39:0] REENABLE_BASE = 40'h90_0000_0000;
-
-  // A miss whose check line returns after CTRL=2 and CTRL=3, with CHECK_BASE moved between them when move is set.
-  // The fill must be dropped, so a read of another block of the line misses.
-  task automatic late_fill_case(bit [39:0] leader_addr, bit [39:0] probe_addr, bit move);
-    int earlier;
-    phase(move ? "fill returning after CTRL=2, a CHECK_BASE change and CTRL=3" :
-                 "fill returning after CTRL=2 and CTRL=3");
-    earlier = check_reads_of(leader_addr);
-    return_hold = 1'b1;
-    void'(read_request(leader_addr, 8'd1));
-    wait_check_read(leader_addr, config_base, earlier);
-    configure_live(1'b0, 1'b1);
-    if (move) begin
-      program_base_live(REENABLE_BASE);
-      seed_bad_word(probe_addr, REENABLE_BASE);
-    end
-    configure_live(1'b1, 1'b1);
-    step(10);
-    $display("[%0d]   CTRL = 3, the check line of 0x%0h returns now", cycle, leader_addr);
-    return_hold = 1'b0;
-    wait_idle();
-    step(30);
-    probe(probe_addr, 1'b0, move ? "another block of the line, after the fill from the old region" :
-                                   "another block of the line, after its late fill");
-  endtask
-
-  task automatic test_reenable();
-    configure(1'b1, 1'b1);
-    late_fill_case(line_address(24'h003B01, 7'd5, 3'd1), line_address(24'h003B01, 7'd5, 3'd6), 1'b0);
-    late_fill_case(line_address(24'h003B02, 7'd6, 3'd2), line_address(24'h003B02, 7'd6, 3'd0), 1'b1);
-  endtask
-
-  // ------------------------------------------------------------------
   // One process per test keeps each test's code apart
 
   event start_test;
@@ -4212,30 +4225,6 @@ module iecc_tb;
     end
   end
 
-  initial begin : run_overtaking
-    @(start_test);
-    if (test_name == "overtaking") begin
-      test_overtaking();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin : run_rebase
-    @(start_test);
-    if (test_name == "rebase") begin
-      test_rebase();
-      test_finished = 1'b1;
-    end
-  end
-
-  initial begin : run_reenable
-    @(start_test);
-    if (test_name == "reenable") begin
-      test_reenable();
-      test_finished = 1'b1;
-    end
-  end
-
   // ------------------------------------------------------------------
   // Main sequence
 
@@ -4260,7 +4249,7 @@ module iecc_tb;
     if (test_name != "registers")
       program_base(CHECK_BASE);
     if (!(test_name inside {"stream", "latency", "errors", "workload", "hazards", "resets", "power", "registers",
-                            "backpressure", "random", "overtaking", "rebase", "reenable"})) begin
+                            "backpressure", "random"})) begin
       fail($sformatf("unknown test %s", test_name));
       stop_with_failure();
     end

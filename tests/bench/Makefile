@@ -8,8 +8,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # Runs when designs/iecc.json names none
 DEFAULT_RUNS := +test=stream +test=latency +test=errors +test=workload +test=hazards +test=resets +test=power \
-	+test=registers +test=backpressure +test=random,+seed=1 +test=random,+seed=2 +test=random,+seed=3 \
-	+test=overtaking +test=rebase +test=reenable
+	+test=registers +test=backpressure +test=random,+seed=1 +test=random,+seed=2 +test=random,+seed=3
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --top-module iecc_tb -o bench \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
