@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include scripts/gatesim.mk
 include scripts/measure.mk
+include scripts/views.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
@@ -79,21 +80,10 @@ signoff: final-check_cache abstract-check_cache final-iecc
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*
 
-# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of each mode
-VIEWS_DIR = build/views
-
+# Hand-off views of both levels: layout, abstract, Liberty, netlist and parasitics, the power intent, sign-off's drop
+# maps, and each mode's constraints as sign-off reads them, checked alone. The last step shows the check failing.
 views: final-check_cache abstract-check_cache final-iecc abstract-iecc
-	@for level in $(LEVELS); do \
-	  results=$(BUILD_DIR)/$$level/results/asap7/$$level/base; \
-	  mkdir -p $(VIEWS_DIR)/$$level; \
-	  cp $$results/6_final.gds $(VIEWS_DIR)/$$level/$$level.gds; \
-	  cp $$results/$$level.lef $(VIEWS_DIR)/$$level/$$level.lef; \
-	  for corner in slow fast typ; do cp $$results/$${level}_$$corner.lib $(VIEWS_DIR)/$$level/; done; \
-	  cp $$results/6_final.v $(VIEWS_DIR)/$$level/$$level.v; \
-	  cp $$results/6_final.spef $(VIEWS_DIR)/$$level/$$level.spef; \
-	  cp constraints/$${level}_func_*.sdc constraints/$${level}_scan_shift.sdc $(VIEWS_DIR)/$$level/; \
-	  echo "[views] $$level: $$(ls $(VIEWS_DIR)/$$level | tr '\n' ' ')"; \
-	done
+	@$(MAKE) --no-print-directory views-files views-upf views-drop views-sdc views-fault
 
 # Run the source checks beside the flow, which takes most of the time
 ci:
