@@ -120,30 +120,70 @@ Shift is timed at 100 MHz with a 4.0 ns budget on every scan port. Capture is no
 Hand-off views
 ==============
 
-The Makefile is planned to build the following views from a clean checkout. This list is the plan, and it is updated
-when the targets exist.
+``make views`` writes the views of both levels into ``build/views``, one folder per level, from the final layout of
+each. It takes the drop maps from each level's sign-off run in ``build/signoff``, so run ``make signoff`` first.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 14 40 46
 
    * - View
+     - Files
      - Contents
    * - GDS
-     - layout of ``iecc`` with ``check_cache`` merged, ASAP7 layers
+     - ``iecc/iecc.gds``, ``check_cache/check_cache.gds``
+     - layout, ASAP7 layers. The top's has ``check_cache`` merged.
    * - LEF
-     - abstract of ``iecc``: outline, pins on their edges and layers, keep-out, and obstructions on M1 to M7. M8 and M9
-       carry the block's power straps and bumps.
+     - ``iecc/iecc.lef``, ``check_cache/check_cache.lef``
+     - abstract: outline, pins on their edges and layers, keep-out, and obstructions on M1 to M7. M8 and M9 carry the
+       block's power straps and bumps.
    * - Liberty
-     - timing model of ``iecc`` for the slow (SS, 0.63 V, 100 C) and fast corners, one file per corner
+     - ``LEVEL/LEVEL_slow.lib``, ``_fast.lib``, ``_typ.lib``
+     - timing model at the slow (SS, 0.63 V, 100 C), fast and typical corners
    * - Netlist
-     - final Verilog netlist of both levels, with scan
+     - ``LEVEL/LEVEL.v``
+     - final Verilog netlist, with scan
    * - SPEF
-     - parasitics of both levels for each corner
+     - ``LEVEL/LEVEL.spef``
+     - parasitics of the final layout. ASAP7 has one set of extraction rules, so one file serves every corner.
    * - SDC
-     - constraints for ``func_on``, ``func_off`` and ``scan_shift``
+     - ``LEVEL/LEVEL_MODE_CORNER.sdc``
+     - constraints of each mode at each corner: ``func_on``, ``func_off`` and ``scan_shift`` for ``iecc``,
+       ``func_on`` and ``scan_shift`` for ``check_cache``, each at ``slow``, ``fast`` and ``typ``
+   * - UPF
+     - ``upf/iecc.upf``
+     - power intent of the top, with the partition's switched domain and its clamps
+   * - Drop maps
+     - ``iecc/drop/VDD.voltage.csv``, ``VDD_SW.voltage.csv``, ``VSS.voltage.csv``; ``check_cache/drop/VDD_SW.voltage.csv``,
+       ``VSS.voltage.csv``
+     - static IR drop from the sign-off run on the same layout: the voltage at each instance's pin on that supply,
+       with its layer and location, at the workload's power. The partition's drop adds to the top's on VDD_SW and
+       VSS.
 
-With these you also receive the UPF and IR-drop maps for VDD and VDD_SW.
+Each SDC is written by OpenROAD's ``write_sdc`` from a session that reads the mode's constraints as sign-off does,
+on the final layout with its Liberty and SPEF at that corner. The project's constraints budget each port from the
+mean clock arrival at the registers, which needs sign-off's Tcl. In the written file these budgets are plain
+``set_input_delay`` and ``set_output_delay`` commands with the ``-reference_pin`` of the register that was chosen on
+this layout. The choice can differ between corners, so each corner has a file of its own. Read it after the
+corner's Liberty, the netlist and the SPEF, and source nothing else. The file propagates the clocks itself.
+
+``make views`` checks every written file in a fresh ``sta`` session that reads only the Liberty, the netlist, the SPEF
+and that file. The target fails unless the session gives the same worst and total setup and hold slack, and the
+same worst setup and hold slack through every port, as the session that read the project's constraints. It also
+fails if the file sources other Tcl. Its last step shows the check failing on a file with one ``set_input_delay``
+line removed.
+
+Two settings of the timer need care:
+
+* OpenSTA times paths through the set and clear pins of a register, such as the reset synchronizers' when the reset
+  is asserted, only while ``sta_preset_clear_arcs_enabled`` is 1. Where a mode's constraints set it, OpenROAD's
+  ``write_sdc`` writes ``set sta_preset_clear_arcs_enabled 1`` among the design rules near the end of the file, and
+  OpenSTA takes it as part of the SDC. Another timer ignores that line, so turn on its own setting for preset and
+  clear arcs, or the reset assertion through the synchronizers is not timed.
+* The sessions read the kit's sequential Liberty with the condition taken off the clock gates' falling arc, as
+  sign-off does. With the stock condition no rising clock edge passes a gate whose test enable is held at 1, so in
+  ``scan_shift`` the registers behind the clock gates are not timed. Make the same change, or your ``scan_shift``
+  figures will differ.
 
 Each Liberty model is written in a session with its corner alone and from constraints without a driving cell on the
 clock ports, because the model would otherwise carry the clock driver's delay (about 25 ps) in every arc. The models
