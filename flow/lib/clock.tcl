@@ -615,6 +615,16 @@ proc balance_port_registers {clock corner window skipped_ports buffer_cell prefi
       }
       dict lappend leaves [$net getName] $pin
     }
+
+    # Leave out the memories' own clock nets, whose buffer stands at the macro's pin, away from the registers
+    foreach name [dict keys $leaves] {
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set leaves [dict remove $leaves $name]
+          break
+        }
+      }
+    }
     set candidates {}
     dict for {name pins} $leaves {
       set sum 0.0
@@ -637,6 +647,8 @@ proc balance_port_registers {clock corner window skipped_ports buffer_cell prefi
       lassign [[net_driver $net] getLocation] x y
       lappend candidates [list $name [clock_branch_head $net] $x $y $arrival]
     }
+    # Each leaf takes a few registers at most, so that its own arrival stays near the mean
+    set taken [dict create]
     set moved 0
     foreach name $late {
       set iterm [[dict get $ports $name] findITerm CLK]
@@ -649,49 +661,24 @@ proc balance_port_registers {clock corner window skipped_ports buffer_cell prefi
         if {$net_head ne $head || $net_name eq [[$iterm getNet] getName]} {
           continue
         }
+        if {[dict exists $taken $net_name] && [dict get $taken $net_name] >= 4} {
+          continue
+        }
         set distance [expr {abs($nx - $x) + abs($ny - $y)}]
         if {$best eq "" || $distance < $best_distance} {
           set best $net_name
           set best_distance $distance
         }
       }
+      # A register with no such leaf near keeps its own: hung on a branch higher up, it slowed every leaf below
       if {$best eq "" || $best_distance > [ord::microns_to_dbu 60]} {
-        # No such leaf near: take the branch above the register's own leaf whose driver's output comes nearest
-        # the mean, as the divider's clock is taken
-        set net [$iterm getNet]
-        set target [expr {$mean - [dict get $arrivals $name] + [clock_latency [get_pins \
-          [[net_driver $net] getName]/Y] $clock $corner]}]
-        set best_error ""
-        for {set level 1} {$level < 8} {incr level} {
-          lassign [clock_net_above $net 1] above climbed
-          if {!$climbed} {
-            break
-          }
-          set net $above
-          set driver [net_driver $net]
-          if {$driver eq "" || ![clock_cell $driver]} {
-            break
-          }
-          set arrival [clock_latency [get_pins [$driver getName]/Y] $clock $corner]
-          if {$arrival eq ""} {
-            break
-          }
-          set error [expr {abs($arrival - $target)}]
-          if {$best_error eq "" || $error < $best_error} {
-            set best [$net getName]
-            set best_error $error
-          }
-        }
-        if {$best eq "" || $best eq [[$iterm getNet] getName]} {
-          puts [format "Clock: late port register %s (%.1f ps) finds no earlier branch under %s" $name \
-            [expr {1e12 * [dict get $arrivals $name]}] $head]
-          continue
-        }
-        puts [format "Clock: late port register %s (%.1f ps) moves up its branch to %s" $name \
-          [expr {1e12 * [dict get $arrivals $name]}] $best]
+        puts [format "Clock: late port register %s (%.1f ps) finds no leaf near the mean under %s" $name \
+          [expr {1e12 * [dict get $arrivals $name]}] $head]
+        continue
       }
       $iterm disconnect
       $iterm connect [$block findNet $best]
+      dict incr taken $best
       incr moved
     }
     sta::network_changed_non_sdc
