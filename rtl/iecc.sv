@@ -219,6 +219,16 @@ module iecc #(
   logic         hold;
   logic         hold_next;
 
+  // handshake outputs before the reset gates
+  logic         ungated_fe_req_ready;
+  logic         ungated_fe_wd_ready;
+  logic         ungated_fe_rsp_valid;
+  logic         ungated_fe_sts_valid;
+  logic         ungated_fe_wrsp_valid;
+  logic         ungated_sch_rd_valid;
+  logic         ungated_sch_wr_valid;
+  logic         ungated_dp_wd_valid;
+
   // error events
   logic         error_valid;
   logic         error_uncorrectable;
@@ -367,12 +377,12 @@ module iecc #(
     .hold(hold),
     .hold_next(hold_next),
     .fe_req_valid(fe_req_valid),
-    .fe_req_ready(fe_req_ready),
+    .fe_req_ready(ungated_fe_req_ready),
     .fe_req_write(fe_req_write),
     .fe_req_addr(fe_req_addr[39:6]),
     .fe_req_id(fe_req_id),
     .fe_wd_valid(fe_wd_valid),
-    .fe_wd_ready(fe_wd_ready),
+    .fe_wd_ready(ungated_fe_wd_ready),
     .fe_wd_data(fe_wd_data),
     .slots_released(slots_released),
     .pending_released(pending_released),
@@ -465,21 +475,21 @@ module iecc #(
     .bank_read_row(bank_read_row),
     .bank_read_beat(bank_read_beat),
     .bank_check(bank_check),
-    .sch_rd_valid(sch_rd_valid),
+    .sch_rd_valid(ungated_sch_rd_valid),
     .sch_rd_ready(sch_rd_ready),
     .sch_rd_addr(sch_rd_addr),
     .sch_rd_tag(sch_rd_tag),
-    .sch_wr_valid(sch_wr_valid),
+    .sch_wr_valid(ungated_sch_wr_valid),
     .sch_wr_ready(sch_wr_ready),
     .sch_wr_addr(sch_wr_addr),
     .sch_wr_check(sch_wr_check),
     .sch_wr_word(sch_wr_word),
     .sch_wr_lane(sch_wr_lane),
-    .dp_wd_valid(dp_wd_valid),
+    .dp_wd_valid(ungated_dp_wd_valid),
     .dp_wd_ready(dp_wd_ready),
     .dp_wd_data(dp_wd_data),
     .dp_wd_last(dp_wd_last),
-    .fe_wrsp_valid(fe_wrsp_valid),
+    .fe_wrsp_valid(ungated_fe_wrsp_valid),
     .fe_wrsp_ready(fe_wrsp_ready),
     .fe_wrsp_id(fe_wrsp_id),
     .fe_wrsp_error(fe_wrsp_error),
@@ -547,13 +557,13 @@ module iecc #(
     .retire_slot(retire_slot),
     .hold(hold),
     .hold_next(hold_next),
-    .fe_rsp_valid(fe_rsp_valid),
+    .fe_rsp_valid(ungated_fe_rsp_valid),
     .fe_rsp_ready(fe_rsp_ready),
     .fe_rsp_id(fe_rsp_id),
     .fe_rsp_handle(fe_rsp_handle),
     .fe_rsp_data(fe_rsp_data),
     .fe_rsp_resend(fe_rsp_resend),
-    .fe_sts_valid(fe_sts_valid),
+    .fe_sts_valid(ungated_fe_sts_valid),
     .fe_sts_handle(fe_sts_handle),
     .fe_sts_code(fe_sts_code)
   );
@@ -619,6 +629,18 @@ module iecc #(
     .pass(clamp_pass),
     .data_out(bank_check)
   );
+
+  // Quiet the clk-side handshakes in reset.
+  // The synchronized reset asserts asynchronously, so these gates drop every ready and valid without waiting for an
+  // edge. A port flop that misses its synchronous reset at the first edge then can't complete a handshake at the next.
+  assign fe_req_ready = ungated_fe_req_ready & core_reset_n;
+  assign fe_wd_ready = ungated_fe_wd_ready & core_reset_n;
+  assign fe_rsp_valid = ungated_fe_rsp_valid & core_reset_n;
+  assign fe_sts_valid = ungated_fe_sts_valid & core_reset_n;
+  assign fe_wrsp_valid = ungated_fe_wrsp_valid & core_reset_n;
+  assign sch_rd_valid = ungated_sch_rd_valid & core_reset_n;
+  assign sch_wr_valid = ungated_sch_wr_valid & core_reset_n;
+  assign dp_wd_valid = ungated_dp_wd_valid & core_reset_n;
 
   // Scan outputs are stitched by the flow; two chains end in the partition
   assign scan_out = {partition_scan_out, 14'd0};
