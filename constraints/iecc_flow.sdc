@@ -95,9 +95,9 @@ set_output_delay {*}$core -min 0 [get_ports {dp_wd_valid dp_wd_data[*] dp_wd_las
 set_input_delay {*}$core -max 500 [get_ports dp_wd_ready]
 set_input_delay {*}$core -min 0 [get_ports dp_wd_ready]
 
-# Registers on the AXI4-Lite clock, reset included
-set_input_delay {*}$axi -max 1000 [get_ports -filter "direction == input" s_axil_*]
-set_input_delay {*}$axi -min 0 [get_ports -filter "direction == input" s_axil_*]
+# Registers on the AXI4-Lite clock
+set_input_delay {*}$axi -max 1000 [get_ports -filter "direction == input && name != s_axil_aresetn" s_axil_*]
+set_input_delay {*}$axi -min 0 [get_ports -filter "direction == input && name != s_axil_aresetn" s_axil_*]
 set_output_delay {*}$axi -max 1000 [get_ports -filter "direction == output" s_axil_*]
 set_output_delay {*}$axi -min 0 [get_ports -filter "direction == output" s_axil_*]
 
@@ -107,9 +107,19 @@ set_input_delay {*}$core -min 0 [get_ports {pwr_off_req pwr_on_good}]
 set_output_delay {*}$core -max 600 [get_ports pwr_off_ack]
 set_output_delay {*}$core -min 0 [get_ports pwr_off_ack]
 
-# The core reset is asserted asynchronously and released through its synchronizer, so it only needs a bound.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# Resets, asserted asynchronously and released through their synchronizers.
+# OpenSTA times through a flop's asynchronous set and clear only with this variable set. Without it the bounds below
+# end at the synchronizers, and the synchronized resets' trees to the registers and port gates go untimed.
+set ::sta_preset_clear_arcs_enabled 1
+
+# Each reset reaches every register and handshake gate within one period of the clock that captures it, so that no
+# handshake completes at the second edge after its fall
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}]
+set_max_delay 2222 -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}] -to [get_clocks axi_clk]
+
+# The resets have no hold relation to any clock. Their release reaches the registers from the synchronizers' clocked
+# second stages, whose paths keep their hold checks.
+set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]
 
 # Test ports at the tester's 40% of the shift period
 set shift [at_mean_arrival scan_clk]

@@ -19,6 +19,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Time through asynchronous set and clear, as in the functional modes. test_mode holds every synchronized reset
+# released, so rst_n and s_axil_aresetn reach only the synchronizers' own stages in shift.
+set ::sta_preset_clear_arcs_enabled 1
+
 # Drive and load ports: west and south edges adjacent, east edge farther away
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [get_ports -filter "direction == output" {fe_* s_axil_* pwr_* scan_*}]

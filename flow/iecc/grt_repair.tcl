@@ -152,16 +152,16 @@ if {[info commands at_mean_arrival] eq ""} {
 }
 set shift_clock [at_mean_arrival scan_clk]
 set_output_delay {*}$shift_clock -min 0 -add_delay [all_outputs]
-# rst_n's hold exception holds in the functional modes only; in shift sign-off read removal -54.8 ps from it at the
-# core reset synchronizer. Its exception is set again after the pass.
-set_input_delay {*}$shift_clock -min 0 -add_delay [get_ports rst_n]
-unset_path_exceptions -hold -from [get_ports rst_n]
+# The resets' hold exception holds in the functional modes only; in shift sign-off read removal -54.8 ps from rst_n at
+# the core reset synchronizer. The exception is set again after the pass.
+set_input_delay {*}$shift_clock -min 0 -add_delay [get_ports {rst_n s_axil_aresetn}]
+unset_path_exceptions -hold -from [get_ports {rst_n s_axil_aresetn}]
 puts "Repair: scan shift, budgets from $shift_clock"
 estimate_parasitics -global_routing
 report_worst_slack -min
 repair_timing_helper -hold -max_buffer_percent 5
 report_worst_slack -min
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]
 set_disable_timing -from B1 -to Y $axi_test_mux
 unset_case_analysis [get_ports test_mode]
 set ::env(HOLD_SLACK_MARGIN) 5
