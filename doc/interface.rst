@@ -810,12 +810,12 @@ Resets
 Reset of ``rst_n`` alone
 ------------------------
 
-The synchronized reset asserts asynchronously as soon as ``rst_n`` falls. From the first ``clk`` rising edge after the
-fall until the release, the block accepts nothing and offers nothing. It takes nothing at that edge, even where the
-values offered before it make a handshake, and after it ``fe_req_ready``, ``fe_wd_ready``, ``fe_rsp_valid``,
-``fe_sts_valid``, ``fe_wrsp_valid``, ``sch_rd_valid``, ``sch_wr_valid`` and ``dp_wd_valid`` are 0 and ``pwr_off_ack``
-is 1. Every request accepted before the reset is abandoned and gets no response. Configuration, counters and last-error
-registers return to their reset values, and the cache is emptied.
+The synchronized reset asserts asynchronously as soon as ``rst_n`` falls, and it forces ``fe_req_ready``,
+``fe_wd_ready``, ``fe_rsp_valid``, ``fe_sts_valid``, ``fe_wrsp_valid``, ``sch_rd_valid``, ``sch_wr_valid`` and
+``dp_wd_valid`` to 0 without waiting for a ``clk`` edge. A handshake can still complete at the first ``clk`` rising
+edge after the fall. From the second edge until the release, the block accepts nothing and offers nothing, and
+``pwr_off_ack`` is 1. Every request accepted before the second edge is abandoned and gets no response. Configuration,
+counters and last-error registers return to their reset values, and the cache is emptied.
 
 ``axi_clk`` stops while ``rst_n`` is in reset, so the AXI4-Lite port neither accepts nor answers anything and
 ``s_axil_phase`` does not change. Once ``axi_clk`` runs again, ``rst_n`` also clears the AXI4-Lite bus state, as
@@ -833,10 +833,11 @@ Reset of ``s_axil_aresetn`` alone
 ---------------------------------
 
 Only the AXI4-Lite bus state is cleared: handshakes, a pending response and the read data. ``s_axil_phase`` keeps
-toggling, so your master stays in step. From the first ``axi_clk`` rising edge after ``s_axil_aresetn`` falls until
-the release, the port accepts nothing and offers no response. A transaction in progress is abandoned, and a register
-write whose response had not been given may or may not have taken effect. Configuration, counters and traffic are not
-touched. The port's ready outputs rise within 4 ``axi_clk`` cycles after ``s_axil_aresetn`` rises, and a transaction
+toggling, so your master stays in step. The synchronized reset forces the port's readies and valids to 0 at once. A
+transfer can still complete at the first ``axi_clk`` rising edge after ``s_axil_aresetn`` falls, and from the second
+edge until the release the port accepts nothing and offers no response. A transaction in progress is abandoned, and a
+register write whose response had not been given may or may not have taken effect. Configuration, counters and
+traffic are not touched. The port's ready outputs rise within 4 ``axi_clk`` cycles after ``s_axil_aresetn`` rises, and a transaction
 offered from the first cycle after the release is then taken normally.
 
 Power-down and power-up

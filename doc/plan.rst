@@ -320,9 +320,12 @@ Clock domains and resets
 
 The two reset inputs are asserted asynchronously and released through three two-flop synchronizers. Both stages of
 each are asynchronous kit flops, the first cleared and the second preset by the reset input. The synchronized reset
-therefore asserts at once, so every port is quiet from the first clock edge after the input falls, and it releases two
-edges after the input rises. All other registers use synchronous resets from the synchronized signals, because ASAP7
-scan flops have no asynchronous reset.
+therefore asserts at once, and it releases two edges after the input rises. All other registers use synchronous
+resets from the synchronized signals, because ASAP7 scan flops have no asynchronous reset. The synchronized resets
+also force every ready and valid of their ports to 0 directly (in ``iecc`` for the ``clk`` ports, in ``csr_axil`` for
+AXI4-Lite). The constraints time the assertion from the reset input through the synchronizer to every register and
+to these gates within one period of the clock that captures them, so every port is quiet from the second clock edge
+after the input falls. A handshake at the first edge cannot be excluded for an asynchronous input.
 
 .. list-table:: Reset synchronizers
    :header-rows: 1
@@ -692,8 +695,13 @@ The budgets come from the specification's limits. The internal share is the peri
 
 Every functional input except ``dp_rd_valid``, ``dp_rd_tag`` and ``dp_rd_beat`` is registered next to its pin. Those
 three feed the sequencer's slot and pending tables in cycle 0 of the return path. Every functional output comes from
-registers through at most a few gates, and no path runs from an input port to an output port. The scan budget is 40% of
-the shift period. It is a choice of this specification, since the requirements give none.
+registers through at most a few gates, and no path runs from a functional input port to an output port. The scan
+budget is 40% of the shift period. It is a choice of this specification, since the requirements give none.
+
+The resets have no external delay. Instead, the path from each reset input through its synchronizer is bounded by one
+period of the capturing clock (1,111 ps for ``clk``, 2,222 ps for ``axi_clk``) at every register, and by that period
+less the external delay at each gated ready and valid: 671 ps on ``fe_*``, 611 ps on ``sch_*`` and ``dp_*``, and
+1,222 ps on ``s_axil_*``.
 
 Note that the minimum input delay is 0. Every input path must therefore be slower than the clock insertion delay at its
 port register at the fast corner, plus the 8 ps hold uncertainty. The port registers are kept near the root of their
