@@ -30,7 +30,7 @@ lint:
 
 # Run the unit testbenches
 units:
-	$(MAKE) -C tests/codec codec
+	$(MAKE) -f tests/codec/Makefile codec
 	$(MAKE) -C tests/check_cache
 	$(MAKE) -C tests/check_sequencer
 	$(MAKE) -C tests/reorder_buffer
