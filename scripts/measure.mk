@@ -51,7 +51,7 @@ MEASURE_SIGNOFF_check_cache ?= $(BUILD_DIR)/signoff/check_cache
 MEASURE_UTILIZATION_DATABASE ?= $(call results,iecc)/2_floorplan.odb
 MEASURE_SYNTH_DATABASE ?= $(call results,iecc)/1_synth.odb
 
-MEASURE_CHECKS := flat-timing vt-mix utilization port-skew ir-drop
+MEASURE_CHECKS := flat-timing reset-timing vt-mix utilization port-skew ir-drop
 .PHONY: measure $(addprefix measure-,$(MEASURE_CHECKS)) measure-faults $(addprefix measure-fault-,$(MEASURE_CHECKS))
 
 # Run every measurement, then list those that failed
@@ -73,6 +73,44 @@ measure-flat-timing:
 	    --top-spef $(corner)=$(MEASURE_SPEF_iecc_$(corner)) --partition-spef $(corner)=$(MEASURE_SPEF_check_cache_$(corner))) \
 	  --unannotated-limit $(MEASURE_UNANNOTATED_LIMIT) --out $(MEASURE_DIR)/flat_timing \
 	  | tee $(MEASURE_DIR)/flat_timing.log
+
+# Time the assertion of each reset from its port through its synchronizers to every register and port gate, in
+# every mode of the top, on both levels linked as one (or with the partition's Liberty, given no partition netlist).
+# It binds at the slow corner, where every path is longest.
+# Each reset lists the handshake outputs that its synchronized reset gates.
+MEASURE_RESET_MODES ?= func_on func_off scan_shift flow
+MEASURE_RESET_CORNER ?= slow
+MEASURE_RESET_SDC_DIR ?= $(PROJECT_ROOT)/constraints
+MEASURE_RESET_DIR ?= $(MEASURE_DIR)/reset_timing
+# 1 keeps the clocks ideal, for a layout from before its tree
+MEASURE_RESET_IDEAL_CLOCKS ?=
+MEASURE_AXI_HANDSHAKES := s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid
+MEASURE_RESETS := rst_n {fe_req_ready fe_wd_ready fe_rsp_valid fe_sts_valid fe_wrsp_valid sch_rd_valid sch_wr_valid \
+  dp_wd_valid $(MEASURE_AXI_HANDSHAKES)} s_axil_aresetn {$(MEASURE_AXI_HANDSHAKES)}
+
+measure-reset-timing:
+	@failed=""; \
+	for mode in $(MEASURE_RESET_MODES); do \
+	  $(MAKE) --no-print-directory -f $(MEASURE_MAKEFILE) measure-reset-timing-$$mode || failed="$$failed $$mode"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL reset_timing:$$failed"; exit 1; fi; \
+	echo "PASS reset_timing: $(MEASURE_RESET_MODES)"
+
+measure-reset-timing-%:
+	@mkdir -p $(MEASURE_RESET_DIR); echo "[measure] reset timing $* $(MEASURE_RESET_CORNER)"; \
+	MODE=$* CORNER=$(MEASURE_RESET_CORNER) MODE_SDC=$(MEASURE_RESET_SDC_DIR)/iecc_$*.sdc \
+	  TOP_MODULE=iecc TOP_NETLIST=$(MEASURE_NETLIST_iecc) PARTITION_MODULE=check_cache \
+	  PARTITION_NETLIST=$(MEASURE_NETLIST_check_cache) \
+	  TOP_SPEF=$(MEASURE_SPEF_iecc_$(MEASURE_RESET_CORNER)) PARTITION_SPEF=$(MEASURE_SPEF_check_cache_$(MEASURE_RESET_CORNER)) \
+	  CORNER_LIBS='$(strip $(call measure_libs,$(MEASURE_RESET_CORNER)) $(if $(MEASURE_NETLIST_check_cache),, \
+	    $(call results,check_cache)/check_cache_$(MEASURE_RESET_CORNER).lib))' RESETS='$(MEASURE_RESETS)' \
+	  UNANNOTATED_LIMIT=$(MEASURE_UNANNOTATED_LIMIT) IDEAL_CLOCKS=$(MEASURE_RESET_IDEAL_CLOCKS) \
+	  $(MEASURE_STA) -no_init -no_splash -threads 1 -exit $(MEASURE_SCRIPTS)/reset_timing.tcl \
+	  > $(MEASURE_RESET_DIR)/$*.log 2>&1; status=$$?; \
+	grep -E '^(sta_preset|rst_n|s_axil_aresetn|Ideal|No parasitics|Drivers|Loaded|PASS|FAIL|Error)' $(MEASURE_RESET_DIR)/$*.log; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(MEASURE_RESET_DIR)/$*.log; then \
+	  echo "FAIL reset_timing: $* stopped with exit $$status; see $(MEASURE_RESET_DIR)/$*.log"; fi; \
+	exit $$status
 
 # Count cells by threshold voltage
 measure-vt-mix:
@@ -160,6 +198,13 @@ measure-fault-flat-timing:
 	$(call expect_failure,flat-timing,a tiny SPEF of one unknown net for the partition,measure-flat-timing \
 	  MEASURE_SPEF_check_cache_slow=$(MEASURE_FAULTS)/tiny.spef MEASURE_CORNERS=slow MEASURE_MODES_iecc=func_on \
 	  MEASURE_DIR=$(MEASURE_FAULTS)/run,lack parasitics)
+
+measure-fault-reset-timing:
+	@mkdir -p $(MEASURE_FAULTS)/constraints; \
+	sed '/sta_preset_clear_arcs_enabled/d' $(PROJECT_ROOT)/constraints/iecc_func_on.sdc > $(MEASURE_FAULTS)/constraints/iecc_func_on.sdc
+	$(call expect_failure,reset-timing,the functional constraints without timing through asynchronous set and clear, \
+	  measure-reset-timing MEASURE_RESET_SDC_DIR=$(MEASURE_FAULTS)/constraints MEASURE_RESET_MODES=func_on \
+	  MEASURE_RESET_DIR=$(MEASURE_FAULTS)/run/reset_timing,reached by no timed path)
 
 measure-fault-vt-mix:
 	@mkdir -p $(MEASURE_FAULTS); sed 's/_ASAP7_75t_L\b/_ASAP7_75t_SL/g' $(MEASURE_NETLIST_iecc) > $(MEASURE_FAULTS)/iecc_slvt.v
