@@ -591,6 +591,8 @@ module iecc_tb;
   bit request_pause;
   bit stray_beats;
   int idle_tag;
+  bit [33:0] late_check_line;
+  int late_check_latency;
 
   // Measurements
   bit latency_measure;
@@ -616,6 +618,7 @@ module iecc_tb;
   bit port_watch;
   int port_low_cycles [$];
   int last_check_read_cycle;
+  bit [6:0] last_check_tag;
 
   // Reset and power tracking
   bit ack_previous;
@@ -721,6 +724,7 @@ module iecc_tb;
     request_pause = 1'b0;
     stray_beats = 1'b0;
     idle_tag = -1;
+    late_check_latency = 0;
   endfunction
 
   // Forget everything that rst_n discards, on both sides of the ports
@@ -821,6 +825,7 @@ module iecc_tb;
     trace_on = 1'b0;
     port_watch = 1'b0;
     last_check_read_cycle = 0;
+    last_check_tag = '0;
     last_progress = 0;
     reset_low_cycles = 0;
     ack_previous = 1'b0;
@@ -1299,6 +1304,7 @@ module iecc_tb;
     else begin
       check_read_count++;
       last_check_read_cycle = cycle;
+      last_check_tag = sch_rd_tag;
       if (!check_reads_by_line.exists(addr))
         check_reads_by_line[addr] = 0;
       check_reads_by_line[addr]++;
@@ -1319,6 +1325,8 @@ module iecc_tb;
       end
       seq = -1;
       latency = random_range(check_latency_min, check_latency_max);
+      if (late_check_latency > 0 && addr == late_check_line)
+        latency = late_check_latency;
     end
     id = new_command(1'b1, sch_rd_tag[6], addr, sch_rd_tag, seq);
     commands[id].ready_cycle = cycle + latency;
@@ -3211,6 +3219,113 @@ module iecc_tb;
     held_read_case("reads of another line between held reads, ECC disabled", 1'b0, 6, alone);
   endtask
 
+  // Writes to a missing line before its check line returns
+  localparam int PENDING_ENTRIES = 16;
+  localparam int FILL_LATENCY = 30;
+  localparam int FIRST_OFFSET = -7;
+  localparam int OFFSETS = 7;
+
+  // A read misses line L, and W, a write to another block of L, is accepted -offset cycles before cycle 0 of L's
+  // check line. The leader has seen W, so the line must not be installed, and a read of W's block then misses and
+  // decodes against W's check word. Reads of a filler line, whose check line returns late, are accepted just ahead
+  // of L and take the lowest pending entries, so that L's leader lands in entry number fillers. With fewer than two
+  // fillers it may land in the other of entries 0 and 1.
+  task automatic write_before_fill_case(int iteration, int fillers, int offset, int delay, output int leader);
+    bit [39:0] filler;
+    bit [39:0] missing;
+    bit [39:0] written;
+    bit [33:0] line;
+    int earlier;
+    int return_cycle;
+    int write_seq;
+    filler = line_address(24'h00F200 + 24'(iteration), 7'(iteration % 32), 3'd0);
+    missing = line_address(24'h00F100 + 24'(iteration), 7'(32 + iteration % 32), 3'd1);
+    written = missing;
+    written[8:6] = 3'd6;
+    late_check_line = line_of(filler[39:6], config_base);
+    late_check_latency = 80;
+    check_latency_min = FILL_LATENCY;
+    check_latency_max = FILL_LATENCY;
+    latency_min = 12;
+    latency_max = 12;
+    step(delay);
+
+    // Fill the lower entries, then miss on L
+    earlier = check_reads_of(missing);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < fillers; index++)
+      void'(read_request(filler | (40'(index % 8) << 6), 8'd1));
+    void'(read_request(missing, 8'd2));
+    while (check_reads_of(missing) == earlier)
+      step();
+    leader = int'(last_check_tag[5:0]);
+    return_cycle = last_check_read_cycle + FILL_LATENCY;
+
+    // Write W before the return
+    while (cycle < return_cycle + offset - 1)
+      step();
+    write_seq = request_next(1'b1, written, 8'd3);
+    while (!records[write_seq].accepted)
+      step();
+    if (records[write_seq].accept_cycle != return_cycle + offset)
+      fail($sformatf("bench timing: the write to 0x%0h was accepted in cycle %0d of its line's return, not %0d",
+                     written, records[write_seq].accept_cycle - return_cycle, offset));
+
+    // Read W's block once an install would have finished
+    while (cycle < return_cycle + 30)
+      step();
+    line = line_of(missing[39:6], config_base);
+    if (check_returns_by_line[line][check_returns_by_line[line].size() - 1] != return_cycle)
+      fail($sformatf("bench timing: the check line of 0x%0h returned in cycle %0d, not %0d", missing,
+                     check_returns_by_line[line][check_returns_by_line[line].size() - 1], return_cycle));
+    check_latency_min = 12;
+    check_latency_max = 12;
+    earlier = check_reads_of(written);
+    void'(read_request(written, 8'd4));
+    wait_idle();
+    if (check_reads_of(written) == earlier)
+      fail($sformatf("the read of 0x%0h hit its line, installed for leader %0d although a write to it was %s",
+                     written, leader, $sformatf("accepted %0d cycles before the line returned", -offset)));
+    late_check_latency = 0;
+    check_latency_min = 20;
+    check_latency_max = 40;
+    latency_min = 20;
+    latency_max = 40;
+  endtask
+
+  // Try every write timing with the leader in every entry but the last, which the write needs free. A case whose
+  // leader missed its entry is repeated one or two cycles later.
+  task automatic writes_before_fill_returns();
+    bit covered [PENDING_ENTRIES][OFFSETS];
+    int leader;
+    int iteration;
+    int gaps;
+    phase("writes to a missing line before its check line returns");
+    iteration = 0;
+    /*verilator unroll_disable*/
+    for (int fillers = 0; fillers < PENDING_ENTRIES - 1; fillers++) begin
+      /*verilator unroll_disable*/
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        /*verilator unroll_disable*/
+        for (int delay = 0; delay < 3 && !covered[fillers][offset]; delay++) begin
+          write_before_fill_case(iteration, fillers, FIRST_OFFSET + offset, delay, leader);
+          iteration++;
+          if (leader < PENDING_ENTRIES)
+            covered[leader][offset] = 1'b1;
+        end
+      end
+    end
+    gaps = 0;
+    foreach (covered[entry, offset])
+      if (entry < PENDING_ENTRIES - 1 && !covered[entry][offset])
+        gaps++;
+    if (gaps > 0)
+      fail($sformatf("bench timing: %0d pairs of leader entry and write timing were not reached", gaps));
+    else
+      $display("[%0d]   %0d cases: leaders in entries 0 to %0d, writes accepted %0d to %0d cycles before the return",
+               cycle, iteration, PENDING_ENTRIES - 2, -FIRST_OFFSET, -(FIRST_OFFSET + OFFSETS - 1));
+  endtask
+
   task automatic test_hazards();
     bit [39:0] addr;
     bit [39:0] other;
@@ -3342,6 +3457,7 @@ module iecc_tb;
     end
     check_latency_min = 20;
     check_latency_max = 40;
+    writes_before_fill_returns();
 
     // R3: fill into a set whose other way is pinned while a write hit is in flight
     phase("R3 fill into a set with a pinned way and a write hit in flight");
