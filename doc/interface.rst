@@ -831,8 +831,8 @@ described for ``s_axil_aresetn`` below. A transaction in progress is abandoned, 
 not take effect. After the release, ``s_axil_phase`` holds 0 through the first two ``axi_clk`` rising edges and toggles
 from the third, and the port takes a transaction from then on.
 
-``dp_rd`` beats that arrive during the reset are dropped, and so are later beats whose tag names a free read slot or a
-pending entry without a check read in flight. The scheduler and data path must be reset together with ``rst_n``
+``dp_rd`` beats that arrive during the reset are dropped, and so are later beats whose tag names a free read slot, the slot of a
+refused read, or a pending entry without a check read in flight. The scheduler and data path must be reset together with ``rst_n``
 (see `Scheduler and data-path contract`_).
 
 The synchronized reset releases two edges after ``rst_n`` rises. ``fe_req_ready`` is then 1 within 24 cycles of the
