@@ -670,11 +670,25 @@ proc balance_port_registers {clock corner window skipped_ports buffer_cell prefi
           set best_distance $distance
         }
       }
-      # A register with no such leaf near keeps its own: hung on a branch higher up, it slowed every leaf below
+      # With no such leaf near, a register behind one of the tree stage's own buffers skips that buffer. Others keep
+      # their leaf: hung on a branch higher up, they slowed every leaf below it.
       if {$best eq "" || $best_distance > [ord::microns_to_dbu 60]} {
-        puts [format "Clock: late port register %s (%.1f ps) finds no leaf near the mean under %s" $name \
-          [expr {1e12 * [dict get $arrivals $name]}] $head]
-        continue
+        set net [$iterm getNet]
+        set driver [net_driver $net]
+        set best ""
+        if {$driver ne "" && [regexp {^(clock_split|clock_near)} [$driver getName]]} {
+          lassign [clock_net_above $net 1] above climbed
+          if {$climbed} {
+            set best [$above getName]
+          }
+        }
+        if {$best eq ""} {
+          puts [format "Clock: late port register %s (%.1f ps) finds no leaf near the mean under %s" $name \
+            [expr {1e12 * [dict get $arrivals $name]}] $head]
+          continue
+        }
+        puts [format "Clock: late port register %s (%.1f ps) skips %s onto %s" $name \
+          [expr {1e12 * [dict get $arrivals $name]}] [$driver getName] $best]
       }
       $iterm disconnect
       $iterm connect [$block findNet $best]
@@ -684,6 +698,43 @@ proc balance_port_registers {clock corner window skipped_ports buffer_cell prefi
     sta::network_changed_non_sdc
     estimate_parasitics -$parasitics
     puts "Clock: $moved late port registers moved to leaves near the mean arrival"
+
+    # Lift a leaf whose port registers all stay late: its buffer takes the net one level up the tree, since its
+    # whole neighbourhood came late and no nearby leaf was free
+    set nets [dict create]
+    foreach name $late {
+      dict lappend nets [[[[dict get $ports $name] findITerm CLK] getNet] getName] $name
+    }
+    set lifted 0
+    dict for {net_name names} $nets {
+      set driver [net_driver [$block findNet $net_name]]
+      if {$driver eq "" || ![clock_cell $driver]} {
+        continue
+      }
+      set earliest ""
+      foreach name $names {
+        set latency [clock_latency [get_pins $name/CLK] $clock $corner]
+        if {$latency ne "" && ($earliest eq "" || $latency < $earliest)} {
+          set earliest $latency
+        }
+      }
+      if {$earliest eq "" || $earliest < $mean + $window} {
+        continue
+      }
+      set input [$driver findITerm A]
+      lassign [clock_net_above [$input getNet] 1] above climbed
+      if {!$climbed} {
+        continue
+      }
+      puts [format "Clock: leaf %s (port registers from %.1f ps) lifted onto %s" $net_name [expr {1e12 * $earliest}] \
+        [$above getName]]
+      $input disconnect
+      $input connect $above
+      incr lifted
+    }
+    sta::network_changed_non_sdc
+    estimate_parasitics -$parasitics
+    puts "Clock: $lifted late leaves lifted one level"
   }
 
   # Early: delay buffers on their clock pins, net by net, until they reach the window
