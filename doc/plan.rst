@@ -73,7 +73,7 @@ Units
      - iecc
      - pending table, 64-entry slot table with block addresses, hit queue, 8 write entries and the write-data FIFO,
        miss merging, line pins, arbiters for ``sch_rd`` and ``sch_wr``, the check-word register of the return path
-     - 41,000 (synthesized)
+     - 53,000 (synthesized)
    * - Check-line cache
      - ``check_cache``
      - check_cache
@@ -107,9 +107,9 @@ Units
      - kit cells and macros
      -
 
-Synthesized counts are from the first synthesis of each unit, the sequencer's with yosys at the pending table size
-given under `Sizing`_. The partition count is after mapping to the kit's cells, 6,664 with generic mapping. The other
-counts are estimates.
+Synthesized counts are from the first synthesis of each unit, the sequencer's from a synthesis of the sequencer alone
+with the top level's settings at the pending table size given under `Sizing`_. The partition count is after mapping to
+the kit's cells, 6,664 with generic mapping. The other counts are estimates.
 
 Read path
 =========
@@ -827,7 +827,7 @@ is the one that brings the placed total of both levels nearest 50,000 cells. It 
 The first synthesis of ``iecc`` (ORFS, slow corner) gave 69,380 cells at that size, 15,249 of them flip-flops. That is
 about half again the top-level estimate under `Outline and utilization`_, so the low end of the range is the nearest.
 The excess is mostly storage in the sequencer: the per-slot block addresses, the slot table and hit queue, the
-write-data FIFO and write entries, and the check words held in the pending entries. A pending entry costs about 800
+write-data FIFO and write entries, and the check words held in the pending entries. A pending entry costs about 1,100
 cells in the sequencer's synthesis.
 
 Sustained random-read throughput scales with it. A missing read holds its entry for two DRAM round trips plus decode,
