@@ -826,7 +826,7 @@ is the one that brings the placed total of both levels nearest 50,000 cells. It 
 
 The first synthesis of ``iecc`` (ORFS, slow corner) gave 69,380 cells at that size, 15,249 of them flip-flops. That is
 about half again the top-level estimate under `Outline and utilization`_, so the low end of the range is the nearest.
-The excess is mostly storage in the sequencer: the per-slot block addresses, the slot table and hit queue, the
+The excess is mostly storage in the sequencer: the per-slot block addresses, the slot table, the
 write-data FIFO and write entries, and the check words held in the pending entries. A pending entry costs about 1,100
 cells in the sequencer's synthesis.
 
