@@ -48,6 +48,12 @@ localize_far_clock_loads 25.0 BUFx4_ASAP7_75t_L clock_near {u_clock_divider.*}
 balance_port_registers clk slow 30e-12 {clk scan_clk test_mode scan_en rst_n} BUFx2_ASAP7_75t_L port_clock_delay \
   placement
 
+# Clock the core reset synchronizer about 110 ps earlier. On the repaired RTL's global routes its clock came 100 ps
+# after the shift clock's mean, removal in shift read -60.7 ps, and the repair on global routes padded rst_n with a
+# 151 ps hold cell, which the reset's assertion through the synchronizer to the ports cannot afford (-114.5 ps at
+# sch_wr_valid).
+advance_reset_synchronizer {u_core_reset_sync.first_stage u_core_reset_sync.second_stage} clk slow 110e-12 placement
+
 # Budget the ports against the built tree, then repair
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

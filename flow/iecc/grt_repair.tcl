@@ -156,12 +156,18 @@ set_output_delay {*}$shift_clock -min 0 -add_delay [all_outputs]
 # the core reset synchronizer. The exception is set again after the pass.
 set_input_delay {*}$shift_clock -min 0 -add_delay [get_ports {rst_n s_axil_aresetn}]
 unset_path_exceptions -hold -from [get_ports {rst_n s_axil_aresetn}]
+# The functional inputs keep their budgets on clk here, which reaches no register under test_mode, so their hold
+# checks against the shift clock are false (sign-off budgets every input on the shift clock in scan_shift, as the
+# functional pass above does on clk). Padded in this pass, which sees no functional setup, they cost the repaired
+# RTL's global routes 255 ps of setup from dp_rd_tag into pending.stage_line. The cut is lifted after the pass.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks scan_clk]
 puts "Repair: scan shift, budgets from $shift_clock"
 estimate_parasitics -global_routing
 report_worst_slack -min
 repair_timing_helper -hold -max_buffer_percent 5
 report_worst_slack -min
 set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks scan_clk]
 set_disable_timing -from B1 -to Y $axi_test_mux
 unset_case_analysis [get_ports test_mode]
 set ::env(HOLD_SLACK_MARGIN) 5

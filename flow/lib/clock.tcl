@@ -780,3 +780,54 @@ proc balance_port_registers {clock corner window skipped_ports buffer_cell prefi
   puts [format "Clock: after, mean %.1f ps, %d port registers outside the window, worst %.1f ps from the mean" \
     [expr {1e12 * $mean}] $outside [expr {1e12 * $worst}]]
 }
+
+# Reset synchronizer
+
+# Clock each flop from the branch above its leaf whose arrival comes at least advance seconds sooner, or the highest
+# branch within four levels. The synchronizer's removal check in shift compares the reset input, budgeted at the
+# shift clock's mean arrival, with its own clock. Its output feeds only the reset tree, so an earlier launch costs no
+# hold.
+proc advance_reset_synchronizer {flops clock corner advance parasitics} {
+  set block [ord::get_db_block]
+  estimate_parasitics -$parasitics
+  foreach name $flops {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "advance_reset_synchronizer: no instance $name"
+    }
+    set iterm [$inst findITerm CLK]
+    set leaf [$iterm getNet]
+    set arrival [clock_latency [get_pins $name/CLK] $clock $corner]
+    if {$arrival eq ""} {
+      error "advance_reset_synchronizer: $name/CLK has no $clock arrival"
+    }
+    set chosen ""
+    set net $leaf
+    for {set level 1} {$level <= 4} {incr level} {
+      lassign [clock_net_above $net 1] net climbed
+      if {!$climbed} {
+        break
+      }
+      set driver [net_driver $net]
+      if {$driver eq "" || ![clock_cell $driver]} {
+        break
+      }
+      set chosen $net
+      if {[clock_latency [get_pins [$driver getName]/Y] $clock $corner] <= $arrival - $advance} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "advance_reset_synchronizer: no clock branch above $name"
+    }
+    $iterm disconnect
+    $iterm connect $chosen
+    puts [format "Clock: %s clocked from %s instead of %s (was %.1f ps)" $name [$chosen getName] [$leaf getName] \
+      [expr {1e12 * $arrival}]]
+  }
+  sta::network_changed_non_sdc
+  estimate_parasitics -$parasitics
+  foreach name $flops {
+    puts [format "Clock: %s now at %.1f ps" $name [expr {1e12 * [clock_latency [get_pins $name/CLK] $clock $corner]}]]
+  }
+}
