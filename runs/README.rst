@@ -323,3 +323,36 @@ each run is in the file named in the first column.
      - 21 (sign-off's routing check); one V4 marker in the kit's deck
      - 98,247 logic cells over both levels; 88,843 placed at the top
      - 38,370 (core)
+   * - `repaired RTL through global routing <2026-12-24-repaired-rtl-global-route.rst>`_
+     - 833ffa1
+     - check_cache
+     - sign-off (SIGNOFF PASS, 27 checks), from an empty build folder on a new machine
+     - +0.9 (sign-off)
+     - n/a
+     - +1.2 (sign-off)
+     - n/a
+     - 0
+     - 7,248 at synthesis
+     - 9,414 (core)
+   * - `repaired RTL through global routing <2026-12-24-repaired-rtl-global-route.rst>`_
+     - a868c3b
+     - iecc
+     - global route, the eleventh routing's RTL with the tree-stage balancing of f725e56
+     - not read
+     - n/a
+     - n/a
+     - 0
+     - not routed
+     - not counted
+     - 38,370 (core)
+   * - `repaired RTL through global routing <2026-12-24-repaired-rtl-global-route.rst>`_
+     - dd5c763
+     - iecc
+     - global route of the repaired RTL
+     - -47.3 on global routes before their repair
+     - -1.31 on global routes before their repair
+     - -233.0 on global routes before their repair
+     - 0
+     - not routed
+     - 68,609 at synthesis
+     - 38,370 (core)

@@ -4,7 +4,7 @@ check_cache,bench_random_read_beats_per_cycle,0.372
 check_cache,bench_read_beat_latency,3
 check_cache,bench_read_beats_per_cycle,1
 check_cache,bench_read_flag_latency,5
-check_cache,bench_read_then_write_beats_per_cycle,0.29
+check_cache,bench_read_then_write_beats_per_cycle,0.285
 check_cache,bench_write_beats_per_cycle,1
 check_cache,cell_area_um2,1285.36
 check_cache,core_area_um2,9413.72
@@ -13,7 +13,7 @@ check_cache,excepted_endpoints,0
 check_cache,exceptions,2
 check_cache,hold_slack_ns,0.001159
 check_cache,period_ns,1.111
-check_cache,power_mw,51.2982
+check_cache,power_mw,51.2343
 check_cache,setup_slack_ns,0.000869
 check_cache,synth_cells,7248
 check_cache,timed_endpoints,6894
