@@ -91,6 +91,7 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpo
   }
 }
 set count 0
+set untouchable_pins {}
 dict for {net pins} $shared {
   set untouchable [[sta::sta_to_db_net [get_nets $net]] isDoNotTouch]
   if {$untouchable} {
@@ -100,11 +101,30 @@ dict for {net pins} $shared {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins $pins -buffer_name hold_isolate_$count
   if {$untouchable} {
     set_dont_touch [get_nets $net]
+    lappend untouchable_pins {*}[lsort -unique $pins]
   }
   incr count
 }
 puts "Repair: [dict size $shared] nets split for [llength [concat {*}[dict values $shared]]] hold endpoints"
 estimate_parasitics -global_routing
+# An endpoint split off a dont_touch net gets its hold cells here, one at a time up to the repair's margin below.
+# The scan chain joins the divider's phase flop, clocked some 300 ps before the core leaves, to the SI pin of
+# u_ecc_codec.syndrome[30]: on the repaired RTL's global routes that pin read hold -233.0 ps, and the hold repair
+# below padded it to -144.1 ps and then added nothing more to it in 200 iterations. Timed there, each HB4xp67 in
+# front of the pin added 55 to 62 ps of hold, with over 900 ps of setup left.
+foreach pin [lsort -unique $untouchable_pins] {
+  for {set step 0} {$step < 8} {incr step} {
+    set path_end [lindex [find_timing_paths -path_delay min -to [get_pins $pin]] 0]
+    if {$path_end eq "" || [$path_end slack] >= 15e-12} {
+      break
+    }
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
+      -load_pins [get_pins $pin] -buffer_name hold_pad
+    estimate_parasitics -global_routing
+  }
+  set path_end [lindex [find_timing_paths -path_delay min -to [get_pins $pin]] 0]
+  puts [format "Repair: %s padded with %d hold cells, hold slack %.1f ps" $pin $step [expr {[$path_end slack] * 1e12}]]
+}
 report_worst_slack -min
 # The routes move hold against these global-route estimates: the ninth routing ended this repair at +1.2 ps, and
 # sign-off on its detailed routes read -12.2 ps at SS and -10.8 ps at FF from clk into axi_clk (s_axil_rdata, whose
