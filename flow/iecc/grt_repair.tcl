@@ -161,6 +161,15 @@ unset_clock_uncertainty -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 # the scan flops in shift too. Free, scan_en also times the capture cycles under test_mode; timed on the tenth
 # routing's global routes before repair, the worst shift hold read -86.6 ps with scan_en held and -243.5 ps free,
 # the base_bytes D pins at -162.2 ps.
+# This pass sees no functional setup: the shift clock's period is 10 ns, and the functional inputs keep their budgets
+# on clk, which the flow SDC makes exclusive with scan_clk. On the repaired RTL's global routes it padded the D pins
+# of pending.stage_line and reads.pick_line, which lay 0 to 15 ps inside its margin in shift, with most of its 149
+# hold cells, and functional setup after the incremental global route fell from -23.0 to -235.0 ps. Endpoints that
+# the functional setup repair above left within its 40 ps margin are therefore kept out of this pass; their hold in
+# shift is reported after it and left to sign-off.
+set setup_critical [lmap path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max 40e-12] {$path_end pin}]
+puts "Repair: [llength $setup_critical] endpoints within the setup margin kept out of the scan-shift hold pass"
 set axi_test_mux [get_cells u_axi_clock_mux.mux]
 set_case_analysis 1 [get_ports test_mode]
 unset_disable_timing -from B1 -to Y $axi_test_mux
@@ -176,18 +185,16 @@ set_output_delay {*}$shift_clock -min 0 -add_delay [all_outputs]
 # the core reset synchronizer. The exception is set again after the pass.
 set_input_delay {*}$shift_clock -min 0 -add_delay [get_ports {rst_n s_axil_aresetn}]
 unset_path_exceptions -hold -from [get_ports {rst_n s_axil_aresetn}]
-# The functional inputs keep their budgets on clk here, which reaches no register under test_mode, so their hold
-# checks against the shift clock are false (sign-off budgets every input on the shift clock in scan_shift, as the
-# functional pass above does on clk). Padded in this pass, which sees no functional setup, they cost the repaired
-# RTL's global routes 255 ps of setup from dp_rd_tag into pending.stage_line. The cut is lifted after the pass.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks scan_clk]
+set_false_path -hold -to $setup_critical
 puts "Repair: scan shift, budgets from $shift_clock"
 estimate_parasitics -global_routing
 report_worst_slack -min
 repair_timing_helper -hold -max_buffer_percent 5
 report_worst_slack -min
+unset_path_exceptions -hold -to $setup_critical
+puts "Repair: scan-shift hold at the endpoints kept out of the pass"
+report_checks -path_delay min -to $setup_critical -group_path_count 5 -endpoint_path_count 1 -format end
 set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]
-unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks scan_clk]
 set_disable_timing -from B1 -to Y $axi_test_mux
 unset_case_analysis [get_ports test_mode]
 set ::env(HOLD_SLACK_MARGIN) 5
