@@ -155,7 +155,8 @@ Setup apart from these is close to the eleventh routing's. The port registers be
 91.4 ps) after the repair.
 
 Commit 06bbd6b answers both causes. The repair on global routes now cuts hold from ``clk`` to ``scan_clk`` for the
-duration of its shift pass. The tree stage (``advance_reset_synchronizer`` in ``flow/lib/clock.tcl``) clocks the
+duration of its shift pass. (This first cause was wrong: the flow SDC already makes the two clocks exclusive, so no
+such check existed and the cut changed nothing; see `twelfth routing <2026-12-24-twelfth-routing.rst>`_.) The tree stage (``advance_reset_synchronizer`` in ``flow/lib/clock.tcl``) clocks the
 core reset synchronizer's two flops from the branch above their leaf that arrives at least 110 ps sooner.
 
 A first try moved the synchronizer inside the repair on global routes instead. It stopped at the next

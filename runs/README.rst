@@ -356,3 +356,25 @@ each run is in the file named in the first column.
      - not routed
      - 68,609 at synthesis
      - 38,370 (core)
+   * - `twelfth routing <2026-12-24-twelfth-routing.rst>`_
+     - 6a58502
+     - iecc
+     - repair on global routes of the repaired RTL's new tree, detailed route stopped in its first iteration
+     - -235.0 after the repair's incremental global route (-120.2 before the repair)
+     - n/a
+     - +6.2 after the repair (-233.3 before it)
+     - 0
+     - not routed
+     - 68,609 at synthesis
+     - 38,370 (core)
+   * - `twelfth routing <2026-12-24-twelfth-routing.rst>`_
+     - 990f0e7
+     - iecc
+     - the same repair with setup-critical endpoints kept out of its shift pass, stopped again
+     - -235.0 after the repair's incremental global route
+     - n/a
+     - +6.2 after the repair
+     - 0
+     - not routed
+     - 68,609 at synthesis
+     - 38,370 (core)

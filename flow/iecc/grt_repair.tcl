@@ -165,8 +165,10 @@ unset_clock_uncertainty -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 # on clk, which the flow SDC makes exclusive with scan_clk. On the repaired RTL's global routes it padded the D pins
 # of pending.stage_line and reads.pick_line, which lay 0 to 15 ps inside its margin in shift, with most of its 149
 # hold cells, and functional setup after the incremental global route fell from -23.0 to -235.0 ps. Endpoints that
-# the functional setup repair above left within its 40 ps margin are therefore kept out of this pass; their hold in
-# shift is reported after it and left to sign-off.
+# the functional setup repair above left within its 40 ps margin are kept out of this pass, and their hold in shift
+# is reported after it and left to sign-off. On the same routes that kept 21 endpoints out, the pass still padded
+# stage_line D pins (143 cells), and setup after the incremental global route still read -235.0 ps: the cause of
+# that loss is not settled yet (runs/2026-12-24-twelfth-routing.rst).
 set setup_critical [lmap path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max 40e-12] {$path_end pin}]
 puts "Repair: [llength $setup_critical] endpoints within the setup margin kept out of the scan-shift hold pass"
