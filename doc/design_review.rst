@@ -274,8 +274,13 @@ first routing. They were reviewed in the same way, against the requirements and 
        (``runs/2026-12-23-tenth-routing-rebuilt.rst``). The repair on global routes now lifts that exception from
        ``axi_clk`` into ``clk`` before its hold pass (commit 426c9b6). On the eleventh routing (router stopped after
        iteration 8) every hold check passes: +0.4 ps at FF and +11.4 ps at SS in both functional modes, with the
-       ``s_axil_rdata`` registers' output hold at +17.9 ps or more (``runs/2026-12-23-eleventh-routing.rst``).
-     - passes on the eleventh routing; open until a clean route passes it
+       ``s_axil_rdata`` registers' output hold at +17.9 ps or more (``runs/2026-12-23-eleventh-routing.rst``). On
+       the thirteenth routing hold from ``clk`` into ``axi_clk`` at ``s_axil_rdata`` failed by 20.7 ps at SS and
+       16.8 ps at FF, a direction that no repair then padded; the repair on global routes now pads it at the slow
+       corner (commit 05af678). On the fourteenth routing (router stopped after iteration 6) every hold endpoint of
+       ``u_csr_axil`` passes in both functional modes at every corner, worst +8.1 ps at FF and +20.7 ps at SS at
+       ``s_axil_rdata[4]`` (``runs/2026-12-24-fourteenth-routing.rst``).
+     - passes on the eleventh and fourteenth routings; open until a clean route passes it
    * - F2
      - In ``scan_shift`` the ``axi_clk`` mux takes ``scan_clk`` straight from its port, so the ``axi_clk`` registers
        are clocked about 400 ps before the ``clk`` registers. Hold repair in the flow's session, which leaves
@@ -293,7 +298,9 @@ first routing. They were reviewed in the same way, against the requirements and 
        ``scan_en`` at 1, which closes every clock gate in OpenSTA. With ``scan_en`` free in that pass (commit
        426c9b6), the eleventh routing passes hold (+11.4 ps at SS), output hold and removal in ``scan_shift``
        (``runs/2026-12-23-eleventh-routing.rst``).
-     - fixed in RTL; passes on the eleventh routing, a route stopped after router iteration 8
+     - fixed in RTL; on the fourteenth routing, a route stopped after router iteration 6, removal and output hold
+       pass in ``scan_shift`` and no ``u_csr_axil`` endpoint misses hold; the shift hold misses there are the
+       functional ``pending.stage_line`` D pins (``signoff/pending``)
    * - F3
      - The plan's forward path assumed three stages of about 110 um with ``rd2`` midway, which no script places, and
        gave no budget for the corrected beat's write to the macros, now 150 to 190 um away. It quoted tree figures

@@ -1,12 +1,10 @@
-Fourteenth routing, to the repair on global routes: the frozen outline, clock gates held for the tree
-=====================================================================================================
+Fourteenth routing: the frozen outline, clock gates held for the tree
+=====================================================================
 
 Both levels are drawn at the outlines fixed at RTL freeze, and the top is taken from its floorplan through the tree,
-global routing and the repair on global routes with the changes of commits e819ad3, 727c3f6 and 05af678. The detailed
-route ran only through its first iteration and was stopped: at the thirteenth routing's pace (`thirteenth routing
-<2026-12-24-thirteenth-routing.rst>`_, 4 h 32 min for eight router iterations) a whole route, finish and sign-off
-would not have ended within the working day left. The layout that the README shows and that sign-off last read stays the thirteenth
-routing's. Threads: 8 for the partition, 7 for the top.
+global routing, the repair on global routes, detailed routing (stopped after router iteration 6), fill, GDS and a
+whole sign-off run, with the changes of commits e819ad3, 727c3f6 and 05af678. The layout is that of commit 05af678.
+Threads: 8 for the partition, 7 for the top's stages before the route, 15 for its detailed route.
 
 The changes
 -----------
@@ -120,10 +118,148 @@ and the incremental global route:
 Detailed route
 --------------
 
-``make route-iecc PARTITION_STAGE= NUM_CORES=7 ROUTE_CORES_iecc=15`` was started on the written database at the end
-of the session only to read the router's first iterations against the thirteenth routing's, and was stopped before
-it ended, so no layout of this run exists yet. Its iteration 0 took 36 min 51 s on 15 threads (peak 35.4 GB) and
-left 71,063 violations; the thirteenth routing's took 33 minutes and left 69,629. So holding the clock gates did not
-lighten the router's first pass; whether the later iterations converge faster at the two spots where the gates had
-been gathered was not seen. The route was stopped during iteration 1. The route runs with the same command; no
-stage before it has changed since.
+``make route-iecc PARTITION_STAGE= NUM_CORES=7 ROUTE_CORES_iecc=15 ROUTE_END_ITER_iecc=6`` (commit 05af678; every
+stage before it kept, inputs unchanged) routed from the repaired database in 13,813 s, the router 3 h 47 min (peak
+40.9 GB). It was bounded to iteration 6 so that finish and sign-off fit into the session. Against the thirteenth
+routing's router (``ROUTE_END_ITER_iecc=7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations, this run
+     - 71,063
+     - 18,998
+     - 15,588
+     - 2,278
+     - 1,047
+     - 676
+     - 566
+   * - Minutes, this run
+     - 33
+     - 47
+     - 48
+     - 37
+     - 25
+     - 20
+     - 17
+   * - Violations, thirteenth routing
+     - 69,629
+     - 18,731
+     - 15,018
+     - 2,982
+     - 1,682
+     - 1,175
+     - 951
+
+The route keeps the 566 (``5_route_drc.rpt``): 195 metal spacing, 174 end-of-line keep-out, 107 shorts, 46
+end-of-line spacing, 35 cut spacing, 8 rechecks and one cut short. 882,005 um of wire and 1,177,189 vias; the
+antenna check found no violation. ``make final-iecc`` took 262 s.
+
+Where the violations lie. Of the router's 566, 547 fall in the 30 x 20 um around x = 150 to 170 um, y = 20 to
+40 um, and 10 at the west edge near x = 10 to 20, y = 70 to 80 um. The west spot of the thirteenth routing, where the
+tree builder had gathered the reorder buffer's entry gates, is nearly clear. The spot by the slot table is not. A
+session that read this run's ``5_route.odb`` found there, in x = 150 to 166 um, y = 20 to 40 um, 1,284 cells at 63%
+cell density, 59 of them the root buffers (``clkbuf_0_``) of the slot clocks and 84 ``BUFx8``. Each slot's gate stands
+where placement put it, at x = 105 to 122 um (held), and drives one root buffer; the root buffer stands among the
+slot registers that it drives through four ``BUFx8`` or ``BUFx12f`` (x = 138 to 184 um, y = 9 to 60 um for the eight
+slots read), 30 to 50 um east of its gate. The registers of all 64 slots share that region, so their roots share
+one spot. Holding the gates moved the gates' crowd off that spot but left the roots' crowd on it.
+
+.. image:: ../doc/images/iecc_routed.png
+   :alt: The fourteenth routing's final layout
+
+Sign-off
+--------
+
+``signoff run signoff/iecc.toml -j 10 --record --out build/signoff/iecc`` on this layout took 1,642 s and said
+**SIGNOFF FAIL**: 21 checks passed; routing, drc and goals failed, each on pending rows under which nothing fails
+any more and on a rule with no row (below); ir, lvs, slack, clocks and electrical are open under their rows. The
+outline's goal passes (``die_area_um2`` 39,272.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Thirteenth routing (67b2001)
+     - This run (05af678)
+   * - Setup, SS
+     - -78.9 ps, 205 endpoints (``dp_rd_tag[4]`` into ``bank_read_valid``)
+     - -83.2 ps, 301 endpoints (``dp_rd_tag[2]`` into ``pending.stage_line[19]`` D, through a 77.6 ps hold cell)
+   * - Output setup, SS
+     - -92.8 ps, the reset assertion at ``sch_wr_valid``
+     - -8.3 ps in func_on (``u_check_cache/scan_out[0]`` to ``scan_out[14]``); the reset assertion -3.1 ps at
+       ``sch_wr_valid``
+   * - Hold, functional modes
+     - -20.7 ps at SS, -15.5 at TT, -16.8 at FF (``s_axil_rdata`` from ``clk``)
+     - SS passes; -12.3 ps at TT (23 endpoints) and -22.0 ps at FF (33), the ``pending.stage_line`` D pins;
+       ``s_axil_rdata`` passes at every corner (worst +8.1 ps at FF, +20.7 ps at SS)
+   * - Hold, scan shift
+     - -4.1 ps at TT, -12.1 ps at FF
+     - -12.3 ps at TT, -22.0 ps at FF, at the same ``stage_line`` D pins as in the functional modes
+   * - Port skew, ``clk``
+     - 34 registers at SS (worst 108.8 ps), 12 at TT, 12 at FF
+     - 291 registers at SS (worst ``writes.beats.read_index[0]``, 152.0 ps after the mean), 31 at TT, 6 at FF
+   * - Clock slew, TT
+     - 80.3 ps on 38 pins
+     - 127.4 ps on 32 pins (worst ``bank_read_valid`` CLK)
+   * - Slew and capacitance pins
+     - one each
+     - 12 slew pins at SS (worst 401.9 ps), one capacitance pin (24.1 fF)
+   * - Routing: shorts, rule markers
+     - 131, 593
+     - 103, 442 (435 at the slot table's spot)
+   * - LVS shorts
+     - 72
+     - 57
+   * - Kit's DRC deck
+     - 40 markers, six rules
+     - 15 markers, five rules (V6.S.1-2-3 new), all at x = 154 to 160 um, y = 26 to 29 um
+   * - Static drop, VDD / VSS / VDD_SW
+     - 2.95%, 3.08%, 6.49%
+     - 2.96%, 3.18%, 6.49%
+   * - Die
+     - 279.72 x 140.94 um, 39,424 um2
+     - 279.18 x 140.67 um, 39,272 um2, goal met
+
+The port-skew figure is the price of holding the gates, which the tree stage's balancing had already shown (414
+registers outside its 30 ps window): at SS the late registers are the sequencer's write-beat and read registers.
+Hold at the ``stage_line`` D pins is the endpoint at which the hold pass on global routes stopped (-22.3 ps,
+RSZ-0064); functional setup fails through the same pins, so the shift pass keeps off them.
+
+``signoff/pending`` is keyed again to the items that fail here: rows under which nothing failed are removed (the
+four ``Cut_Short`` rows on V2, V3, V5 and V6, M6 end-of-line spacing, M6 metal spacing, M6 and M7 shorts, the M6.S.2
+and V5.S.1-2-3 deck rules, and the die area goal), rows are added for ``Cut_Short`` on V4 and the deck's V6.S.1-2-3,
+the functional hold row is keyed to TT and FF, and every figure is this run's.
+
+Project checks
+--------------
+
+``make gatesim`` passes on both final netlists (scan shift through all 16 chains, the power-down and power-up run,
+the reset run); ``make gatesim-broken`` and ``make bumps-fault-iecc`` reject their broken inputs.
+
+The project's measures (``make measure-flat-timing``, ``measure-reset-timing``, ``measure-port-skew``,
+``measure-ir-drop``, ``measure-vt-mix`` and ``measure-utilization``, the same commit):
+
+* flat timing of both levels with the flow's SPEF: setup -90.3 ps at slow (``pending.stage_line[19]`` D), hold +3.7 ps
+  at slow and -22.0 ps at fast, in func_on and func_off; through the partition in func_on, -13.5 ps into it (at
+  ``fill_unit.lower_gate``) and -31.4 ps out of it to ``scan_out[14]``, where sign-off on the partition's Liberty
+  views reads -8.3 ps;
+* reset assertion: ``rst_n`` -3.1 ps at ``sch_wr_valid`` in func_on and func_off, through the port's ``BUFx2`` output
+  buffer (122.8 ps), with no hold cell on the path; ``s_axil_aresetn`` +854.3 ps;
+* port skew: 290 ``clk`` port registers of ``iecc`` outside the 55.6 ps window at slow (worst
+  ``writes.beats.read_index[0]``, 152.0 ps after the mean of 553.5 ps) and 6 at fast (117.5 ps); ``axi_clk`` and
+  the partition pass;
+* IR drop at 1.25 times the peak workload: VDD 3.701%, VDD_SW 8.419% and VSS 4.305% against 3%;
+* Vt mix: 101,810 logic cells over both levels (92,406 at the top), 9.36% SLVT;
+* starting utilization 54.27% (target 54%).
+
+Each miss is a row of ``signoff/pending``.
+

@@ -422,3 +422,15 @@ each run is in the file named in the first column.
      - not routed
      - 68,609 at synthesis
      - 38,370 (core)
+   * - `fourteenth routing <2026-12-24-fourteenth-routing.rst>`_
+     - 05af678
+     - iecc
+     - detailed route stopped after iteration 6, finish and whole sign-off at the frozen outline (SIGNOFF FAIL, 21
+       checks passing, the outline goal met)
+     - -83.2 at sign-off, SS (output setup -8.3, the reset assertion -3.1)
+     - -5.29 (301 endpoints)
+     - SS passes; -12.3 at TT, -22.0 at FF
+     - 0
+     - 566 router violations; 103 shorts and 442 markers in sign-off's check
+     - 92,406 logic cells at the top (``make measure-vt-mix``)
+     - 38,370 (core)

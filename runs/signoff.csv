@@ -25,17 +25,17 @@ iecc,bench_read_beats_per_cycle,1
 iecc,bench_read_flag_latency,5
 iecc,bench_read_then_write_beats_per_cycle,0.285
 iecc,bench_write_beats_per_cycle,1
-iecc,cell_area_um2,13540.8
-iecc,core_area_um2,38519.8
-iecc,die_area_um2,39423.7
-iecc,excepted_endpoints,4084
-iecc,exceptions,13
-iecc,hold_slack_ns,-0.020718
-iecc,max_delays_ns,3.333
+iecc,cell_area_um2,13813.8
+iecc,core_area_um2,38370
+iecc,die_area_um2,39272.3
+iecc,excepted_endpoints,4108
+iecc,exceptions,15
+iecc,hold_slack_ns,-0.021982
+iecc,max_delays_ns,13.333
 iecc,period_ns,1.111
-iecc,power_mw,109.504
+iecc,power_mw,110.151
 iecc,random_read_rate,0.372
-iecc,setup_slack_ns,-0.092753
+iecc,setup_slack_ns,-0.0832
 iecc,synth_cells,68604
-iecc,timed_endpoints,99511
-iecc,wire_length_um,876108
+iecc,timed_endpoints,99514
+iecc,wire_length_um,880021
