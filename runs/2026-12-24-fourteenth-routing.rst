@@ -237,7 +237,10 @@ RSZ-0064); functional setup fails through the same pins, so the shift pass keeps
 ``signoff/pending`` is keyed again to the items that fail here: rows under which nothing failed are removed (the
 four ``Cut_Short`` rows on V2, V3, V5 and V6, M6 end-of-line spacing, M6 metal spacing, M6 and M7 shorts, the M6.S.2
 and V5.S.1-2-3 deck rules, and the die area goal), rows are added for ``Cut_Short`` on V4 and the deck's V6.S.1-2-3,
-the functional hold row is keyed to TT and FF, and every figure is this run's.
+the functional hold row is keyed to TT and FF, and every figure is this run's. With the re-keyed file, ``signoff run --only
+routing,drc,lvs,slack,clocks,electrical,ir`` on the same layout (its own ``--out``) finds every failing item under a
+row and no row without a failing item: each of those groups is open, none fails. ``--only placement,bench,goals``
+passes all three, the outline goal among them. A whole run would so end **SIGNOFF OPEN**, not PASS.
 
 Project checks
 --------------
@@ -254,6 +257,9 @@ The project's measures (``make measure-flat-timing``, ``measure-reset-timing``, 
   views reads -8.3 ps;
 * reset assertion: ``rst_n`` -3.1 ps at ``sch_wr_valid`` in func_on and func_off, through the port's ``BUFx2`` output
   buffer (122.8 ps), with no hold cell on the path; ``s_axil_aresetn`` +854.3 ps;
+  in ``scan_shift`` the session listed its 9 endpoints past the synchronizers and then ran 29 minutes without
+  output; it was stopped, and the measure reported the mode as failed (exit 143). It had not ended on the
+  thirteenth routing either;
 * port skew: 290 ``clk`` port registers of ``iecc`` outside the 55.6 ps window at slow (worst
   ``writes.beats.read_index[0]``, 152.0 ps after the mean of 553.5 ps) and 6 at fast (117.5 ps); ``axi_clk`` and
   the partition pass;
