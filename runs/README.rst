@@ -414,7 +414,7 @@ each run is in the file named in the first column.
    * - `fourteenth routing <2026-12-24-fourteenth-routing.rst>`_
      - 05af678
      - iecc
-     - repair on global routes at the frozen outline, clock gates held for the tree; detailed route not run
+     - repair on global routes at the frozen outline, clock gates held for the tree
      - -36.1 after the repair's incremental global route (reset assertion +34.7)
      - not read
      - -19.6 after the repair
