@@ -257,9 +257,9 @@ The project's measures (``make measure-flat-timing``, ``measure-reset-timing``, 
   views reads -8.3 ps;
 * reset assertion: ``rst_n`` -3.1 ps at ``sch_wr_valid`` in func_on and func_off, through the port's ``BUFx2`` output
   buffer (122.8 ps), with no hold cell on the path; ``s_axil_aresetn`` +854.3 ps;
-  in ``scan_shift`` the session listed its 9 endpoints past the synchronizers and then ran 29 minutes without
-  output; it was stopped, and the measure reported the mode as failed (exit 143). It had not ended on the
-  thirteenth routing either;
+  in ``scan_shift`` and in ``flow`` the session listed its endpoints past the synchronizers (9 and 995) and then
+  ran 29 and 30 minutes without output; each was stopped, and the measure reported the mode as failed (exit 143).
+  The scan-shift mode had not ended on the thirteenth routing either, and that run did not reach the flow mode;
 * port skew: 290 ``clk`` port registers of ``iecc`` outside the 55.6 ps window at slow (worst
   ``writes.beats.read_index[0]``, 152.0 ps after the mean of 553.5 ps) and 6 at fast (117.5 ps); ``axi_clk`` and
   the partition pass;
